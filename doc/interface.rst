@@ -159,8 +159,9 @@ Register port
 An access is a four-signal handshake on ``cfg_clk``. The master raises
 ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four
 stable until the cycle in which ``cfg_ack`` is 1. ``cfg_ack`` is 1 for exactly
-one cycle for each access. For a read, ``cfg_rdata`` is valid in that cycle and
-holds until the next acknowledge. If ``cfg_req`` is still 1 in the cycle after
+one cycle for each access. ``cfg_rdata`` is valid in that cycle and holds
+until the next acknowledge. For a write it returns the register as it stood
+before the write. It is 0 after ``cfg_rst_n``. If ``cfg_req`` is still 1 in the cycle after
 the acknowledge, a new access begins with the values present then. The
 latency is not fixed; it is at most 12 cycles of ``cfg_clk`` while ``clk``
 runs and neither domain is in reset.
@@ -261,8 +262,9 @@ Resets
 
 ``rst_n`` and ``cfg_rst_n`` may change at any time. Each is sampled by a
 two-flip-flop synchronizer in its own domain, and every register resets
-synchronously, so a reset takes effect only while its clock runs. The tiles
-receive ``rst_n`` through registers in the spine.
+synchronously, so a reset takes effect only while its clock runs. The
+synchronizer stages themselves have no reset. The tiles receive ``rst_n``
+through registers in the spine.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +303,11 @@ Register port around resets:
   ``clk`` domain leaves reset, on the reset register values. If the ``clk``
   side had already performed it, it may be performed a second time. A read
   then returns the second value.
-* No access is performed while the ``clk`` domain is in reset.
+* No access is performed while the ``clk`` domain is in reset, nor in the
+  first 31 cycles of ``clk`` after it leaves reset. The pause lets the
+  ``cfg_clk`` side finish sampling the read data of an access performed
+  before the reset, so a repeated read returns the second value. It holds for
+  any ``cfg_clk`` period up to 13 ns.
 
 Tile ports
 ==========
@@ -364,9 +370,12 @@ the pin register from the end of cycle ``u``.
      - 1 each
      - scan
 
+Reset. ``rst_n`` is captured by a pin register like every other input, so a
+word in cycle ``u`` is dropped if ``rst_n`` is low in cycle ``u - 1`` or ``u``.
+
 Aggregation. A word with ``agg_valid`` in cycle ``u`` updates the 16
 accumulators ``acc[k'][c]`` at the end of cycle ``u + 2``: each is loaded with
-(``agg_first``) or increased by ``weight[k'] * feature[c]``. A word with
+(``agg_first``) or increased by ``weight[k'] * feature[c]``. A valid word with
 ``agg_last`` also writes ``q[k'][c]`` of the final sums into bank ``agg_bank``
 at the end of cycle ``u + 3``, using ``req_shift`` as present in cycle ``u``.
 
@@ -382,7 +391,8 @@ the end of cycle ``u + 3``.
 
 Drain. ``drain_start`` in cycle ``u`` makes ``part_valid`` 1 in cycles
 ``u + 2`` to ``u + 33`` with ``part_data`` equal to partial ``i`` of the output
-buffer in cycle ``u + 2 + i``. A drain must start at least 4 cycles after the
+buffer in cycle ``u + 2 + i``. A ``drain_start`` during a drain restarts it
+at partial 0. A drain must start at least 4 cycles after the
 ``mat_last`` word whose copy it drains and end before the next copy.
 
 The engine's schedule (per point starting at ``S``, the cycle of the first
