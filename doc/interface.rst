@@ -118,7 +118,8 @@ engine counts beats from reset.
      - INT8 feature of input channel ``16b + j``
 
 The engine holds up to four points. ``nbr_ready`` is 1 while a point slot is
-free. A slot is taken by the first beat of a point and freed when the point's
+free or a point is partly received. It can be 0 for single cycles before the
+last beat of a point while no other slot is free. A slot is taken by the first beat of a point and freed when the point's
 processing has read it for the last time, 256 cycles after the point starts.
 Points are accepted whether or not a run is active. They are processed, and
 their results returned, in arrival order.
@@ -248,8 +249,9 @@ Runs
 Writing ``START`` while idle sets ``BUSY``, clears ``POINTS_DONE`` and
 starts a run of ``POINT_COUNT`` points, taken from the neighbor stream in
 arrival order. ``BUSY`` clears in the cycle after the last point's last result
-beat has entered the result buffer, or two cycles after the start if
-``POINT_COUNT`` is 0. The results of the run may still be waiting on
+beat has entered the result buffer, or three cycles after the ``START``
+access if ``POINT_COUNT`` is 0. ``BUSY`` reads 1 from the first access that
+follows the ``START`` access. The results of the run may still be waiting on
 ``res_data`` then.
 
 While ``BUSY`` is 1, writes to ``CONTROL``, ``POINT_COUNT``, ``CORR_SHIFT``,
