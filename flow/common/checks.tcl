@@ -1,0 +1,109 @@
+# stage checks
+# Each one stops the run with an FLW error, so that make fails at the stage that went wrong.
+
+# SDC files come from make, in order
+proc read_constraints {} {
+  utl::teeStringBegin
+  foreach file [split $::env(SDC_FILES)] {
+    read_sdc $file
+  }
+  set text [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-.*$} $text]
+  if {[llength $warnings]} {
+    utl::error FLW 1 "constraints raised [llength $warnings] warnings, among them unmatched names:\n[join $warnings \n]"
+  }
+}
+
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set text [utl::teeStringEnd]
+  if {[regexp {Warning} $text]} {
+    utl::error FLW 2 "check_setup found unconstrained or badly clocked parts of the design"
+  }
+}
+
+proc check_supply_connections {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          utl::warn FLW 3 "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+      }
+    }
+  }
+  if {$open} {
+    utl::error FLW 4 "$open supply pins are unconnected"
+  }
+}
+
+proc check_power_nets {} {
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# Macros must lie in the core, on the manufacturing grid, upright (no quarter turn) and apart.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      utl::warn FLW 5 "macro $name is not fixed"
+      incr faults
+    }
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+      utl::warn FLW 6 "macro $name is turned [$inst getOrient]"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::warn FLW 7 "macro $name lies outside the core"
+      incr faults
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      utl::warn FLW 8 "macro $name is off the manufacturing grid"
+      incr faults
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[string compare [$first getName] [$second getName]] >= 0} continue
+      set one [$first getBBox]
+      set other [$second getBBox]
+      if {[$one xMin] < [$other xMax] && [$other xMin] < [$one xMax] && [$one yMin] < [$other yMax] && [$other yMin] < [$one yMax]} {
+        utl::warn FLW 9 "macros [$first getName] and [$second getName] overlap"
+        incr faults
+      }
+    }
+  }
+  if {$faults} {
+    utl::error FLW 10 "$faults macro placement faults"
+  }
+}
+
+proc check_legal_placement {} {
+  set unplaced 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+  if {$unplaced} {
+    utl::error FLW 11 "$unplaced instances are not placed"
+  }
+  check_placement -verbose
+}

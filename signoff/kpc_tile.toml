@@ -1,0 +1,42 @@
+include = "signoff/kpc_tile.limits.toml"
+design = "designs/kpc_tile.json"
+
+[files]
+synth = "build/kpc_tile/01_synth.v"
+odb = "build/kpc_tile/08_final.odb"
+gds = "build/kpc_tile/08_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kpc_tile.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kpc_tile.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# The spine drives every input from a register or a memory's read data and captures every output in a register,
+# and the tile registers each port at its pin, so the spine gets 550 ps of the period each way.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for its scan twin and stitches the chain by location after global placement"
