@@ -133,7 +133,10 @@ beats in ``WEIGHT_ROW``. Beat ``m`` (0 to 1919) is row ``r = m mod 240`` of tile
 ``W_t[k][c][16h + j]`` in ``wgt_data[8j + 7 : 8j]`` for ``j`` = 0 to 15, with
 ``k`` the kernel point (0 to 14), ``c`` the tile's local channel and ``h`` the
 half of the output channels. After beat 1919 the count returns to 0, so loads
-of whole sets follow each other without a register access.
+of whole sets follow each other without a register access. ``WEIGHT_RESTART``
+and beats in flight meet in no defined order: a beat transferred within two
+cycles of the restart may take its row from either count, so a restart is
+written only while no load is in progress.
 
 ``wgt_ready`` is 1 only while the engine is idle (``STATUS.BUSY`` is 0) and out
 of reset. It falls within two cycles of a run's start. A beat accepted before
@@ -288,7 +291,9 @@ through registers in the spine.
 
 Port behaviour around ``rst_n``: ``nbr_ready``, ``wgt_ready`` and ``res_valid``
 are 0 from the third rising edge of ``clk`` after ``rst_n`` falls until at
-least the fifth rising edge after it rises. They enter reset one cycle before
+least the fifth rising edge after it rises. An edge that meets the first
+synchronizer stage inside its setup and hold window can add one edge to
+either count. They enter reset one cycle before
 the logic behind them and leave it one cycle after, so no beat is accepted or
 offered at an edge where that logic is in reset. Beats transferred before
 the ports entered reset are lost, as are results not yet transferred and a
@@ -397,7 +402,7 @@ buffer in cycle ``u + 2 + i``. A ``drain_start`` during a drain restarts it
 at partial 0. A drain must start at least 4 cycles after the
 ``mat_last`` word whose copy it drains and end before the next copy.
 
-The engine's schedule (per point starting at ``S``, the cycle of the first
+The engine's schedule, for 16 lanes (per point starting at ``S``, the cycle of the first
 coordinate read): aggregation words of pair ``j`` (kernel points ``2j`` and
 ``2j + 1``; pair 7 holds 14 and a pad of weight 0) reach the tile in cycles
 ``S + 5 + 32j + n`` for neighbor ``n``, with ``agg_bank = j mod 2``. Matrix row
