@@ -139,7 +139,8 @@ cycles of the restart may take its row from either count, so a restart is
 written only while no load is in progress.
 
 ``wgt_ready`` is 1 only while the engine is idle (``STATUS.BUSY`` is 0) and out
-of reset. It falls within two cycles of a run's start. A beat accepted before
+of reset. It falls within two cycles of a run's start and rises in the cycle
+after ``BUSY`` clears. A beat accepted before
 that is written before the run reads its first weight row. Weight memories are
 not cleared by reset.
 
@@ -302,14 +303,17 @@ partly received point.
 Register port around resets:
 
 * ``cfg_ack`` is 0 from the third rising edge of ``cfg_clk`` after
-  ``cfg_rst_n`` falls until the port has left reset. A request held across the
+  ``cfg_rst_n`` falls until at least the fifth rising edge after it rises,
+  with the same one-edge uncertainty as the core ports. A request held across the
   release is served normally.
 * ``cfg_rst_n`` during an access ends it without an acknowledge. The access
   is either performed completely or not at all.
-* ``rst_n`` during an access delays it. The access is performed after the
+* ``rst_n`` during an access (one whose acknowledge comes after ``rst_n``
+  falls) delays it. The access is performed after the
   ``clk`` domain leaves reset, on the reset register values. If the ``clk``
   side had already performed it, it may be performed a second time. A read
   then returns the second value.
+* When both resets meet an access, the access may or may not take effect.
 * No access is performed while the ``clk`` domain is in reset, nor in the
   first 31 cycles of ``clk`` after it leaves reset. The pause lets the
   ``cfg_clk`` side finish sampling the read data of an access performed
