@@ -287,7 +287,7 @@ through registers in the spine.
      - 3 cycles of ``cfg_clk``
      - the ``cfg_clk`` side of the register port only
    * - both
-     - the longer of the two
+     - each its own minimum, in any order and overlap
      - as both rows
 
 Port behaviour around ``rst_n``: ``nbr_ready``, ``wgt_ready`` and ``res_valid``
