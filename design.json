@@ -35,7 +35,7 @@
     "files": ["tb/kpc_engine_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 8,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -48,12 +48,13 @@
       "+test=resets +seed=6",
       "+test=resets +seed=7",
       "+test=handshake +seed=8",
-      "+test=cases"
+      "+test=cases",
+      "+test=long_run"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/kpc_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": ["fakeram_256x128", "fakeregfile_128x64", "kpc_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/kpc_engine/config.tcl", "sdc": ["constraints/kpc_engine.func.sdc"]},
   "goal": null,

@@ -23,6 +23,7 @@ class Case:
     coords: np.ndarray
     features: np.ndarray
     upper_bits: bool = False
+    check: object = None
 
 
 def linear_table():
@@ -167,7 +168,96 @@ def shift_max():
     return Case("shift_max", purpose, layer, *random_points(rng, 2))
 
 
-CASE_BUILDERS = [basic, workload, layer_a, layer_b, one_channel, extremes, sparse, shift_max]
+def requant_targets():
+    edges = [127 - 2**b for b in range(7)] + [-128 + 2**b for b in range(7)]
+    targets = [2 * v + 1 for v in edges] + [2 * v for v in edges]
+    return np.array(targets + [255, 256, -257, -258])
+
+
+def check_requant_edges(case):
+    targets = sorted(requant_targets())
+    acc = np.array([point.acc for point in evaluate(case)])
+    failures = []
+    for k in range(kpc.KERNEL_POINTS):
+        for i in range(kpc.CHANNELS):
+            if sorted(acc[:, k, i]) != targets:
+                failures.append(f"acc[{k}][{i}] misses requantize targets")
+    return failures
+
+
+def requant_edges():
+    rng = np.random.default_rng(108)
+    targets = requant_targets()
+    count = len(targets)
+
+    # T[0] = 1 on a kernel point, T[1] = 2 one unit away, so two neighbors set any accumulator from -384 to 381
+    table = np.zeros(kpc.TABLE_ENTRIES, np.int64)
+    table[0] = 1
+    table[1] = 2
+    kpoints = rng.integers(-COORD_RANGE, COORD_RANGE + 1, (kpc.KERNEL_POINTS, 3))
+    weights = rng.integers(-128, 128, (kpc.TILES, kpc.KERNEL_POINTS, kpc.LOCAL_CHANNELS, kpc.OUTPUTS))
+    layer = kpc.Layer(kpoints, table, 0, 1, weights)
+
+    steps = np.concatenate([np.eye(3, dtype=np.int64), -np.eye(3, dtype=np.int64)])
+    order = np.array([rng.permutation(count) for _ in range(kpc.KERNEL_POINTS * kpc.CHANNELS)])
+    order = order.reshape(kpc.KERNEL_POINTS, kpc.CHANNELS, count)
+    coords = rng.integers(-COORD_RANGE, COORD_RANGE + 1, (count, kpc.NEIGHBORS, 3))
+    features = rng.integers(-128, 128, (count, kpc.NEIGHBORS, kpc.CHANNELS))
+    for point in range(count):
+        goal = targets[order[:, :, point]]
+        low = np.maximum(-128, -((127 - goal) // 2))
+        high = np.minimum(127, (goal + 128) // 2)
+        double = low + (rng.random(goal.shape) * (high - low + 1)).astype(np.int64)
+        single = goal - 2 * double
+        slots = rng.permutation(kpc.NEIGHBORS)
+        on_point = slots[:kpc.KERNEL_POINTS]
+        beside = slots[kpc.KERNEL_POINTS:2 * kpc.KERNEL_POINTS]
+        coords[point, on_point] = kpoints
+        coords[point, beside] = kpoints + steps[rng.integers(0, len(steps), kpc.KERNEL_POINTS)]
+        features[point, on_point] = single
+        features[point, beside] = double
+
+    purpose = ("Every accumulator of every tile meets each of 32 values at the requantize edges once (s_q = 1): "
+               "2v and 2v + 1 for v = 127 - 2^b and -128 + 2^b (b = 0 to 6), and 255, 256, -257, -258. "
+               "Neighbors sit on a kernel point or one unit from it, and the table holds 1 and 2 in entries 0 and 1.")
+    return Case("requant_edges", purpose, layer, coords, features, check=check_requant_edges)
+
+
+def check_wide_range(case):
+    coords = case.coords[:, :, None, :].astype(np.int64)
+    delta = np.abs(coords - case.layer.kpoints[None, None, :, :]).reshape(-1, kpc.KERNEL_POINTS, 3)
+    d2 = np.sum(delta * delta, axis=2)
+    inside = (d2 >> case.layer.corr_shift) < kpc.MAX_INDEX
+    failures = []
+    for k in range(kpc.KERNEL_POINTS):
+        for axis in range(3):
+            far = delta[:, k, axis] >= 1 << 15
+            far_inside = far & inside[:, k]
+            if not far.any() or 2 * far_inside.sum() < far.sum():
+                failures.append(f"kernel point {k} axis {axis}: {far_inside.sum()} of {far.sum()} differences "
+                                "of 32768 or more index the table below 63")
+            for bit in range(16):
+                if not np.any((delta[:, k, axis] >> bit & 1).astype(bool) & inside[:, k]):
+                    failures.append(f"kernel point {k} axis {axis}: difference bit {bit} is never set below index 63")
+    return failures
+
+
+def wide_range():
+    rng = np.random.default_rng(109)
+
+    # kernel coordinates keep clear of 0 so that every axis sees differences beyond 32767
+    kpoints = rng.integers(12000, MAX16 + 1, (kpc.KERNEL_POINTS, 3)) * rng.choice([-1, 1], (kpc.KERNEL_POINTS, 3))
+    table = rng.choice(256, kpc.TABLE_ENTRIES, replace=False)
+    weights = rng.integers(-128, 128, (kpc.TILES, kpc.KERNEL_POINTS, kpc.LOCAL_CHANNELS, kpc.OUTPUTS))
+    layer = kpc.Layer(kpoints, table, 27, 11, weights)
+    coords = rng.integers(MIN16, MAX16 + 1, (4, kpc.NEIGHBORS, 3))
+    features = rng.integers(-128, 128, (4, kpc.NEIGHBORS, kpc.CHANNELS))
+    purpose = ("Coordinates and kernel points over the whole INT16 range with s_c = 27 and 64 distinct table entries, "
+               "so differences of 32768 and more on every axis of every kernel point still index the table below 63.")
+    return Case("wide_range", purpose, layer, coords, features, check=check_wide_range)
+
+
+CASE_BUILDERS = [basic, workload, layer_a, layer_b, one_channel, extremes, sparse, shift_max, requant_edges, wide_range]
 
 
 # files
@@ -303,15 +393,28 @@ def readme(cases):
     return "\n".join(lines) + "\n"
 
 
+def check_cases(cases):
+    failures = []
+    for case in cases:
+        if case.check is not None:
+            failures += [f"{case.name}: {text}" for text in case.check(case)]
+    return failures
+
+
 def main():
     cases = [builder() for builder in CASE_BUILDERS]
+    failures = check_cases(cases)
+    for text in failures:
+        print(f"FAIL {text}")
+    if failures:
+        return 1
     for case in cases:
         folder = CASES_DIR / case.name
         folder.mkdir(parents=True, exist_ok=True)
         for name, text in case_files(case).items():
             (folder / name).write_text(text)
         stats = statistics(case)
-        print(f"{case.name:12s} N={stats['points']:<3d} s_c={case.layer.corr_shift:<3d} s_q={case.layer.req_shift:<3d}"
+        print(f"{case.name:14s} N={stats['points']:<3d} s_c={case.layer.corr_shift:<3d} s_q={case.layer.req_shift:<3d}"
               f" q>127 {100 * stats['high']:5.1f} %  q<-128 {100 * stats['low']:5.1f} %"
               f"  max|acc| {stats['acc']:8d} ({100 * stats['acc'] / 2**20:5.1f} %)"
               f"  max|partial| {stats['partial']:8d} ({100 * stats['partial'] / 2**21:5.1f} %)")

@@ -86,6 +86,7 @@ def check_points():
     cases = {builder.__name__: builder() for builder in make_cases.CASE_BUILDERS}
     picks = [("basic", 0), ("layer_b", 1), ("one_channel", 2), ("sparse", 0), ("sparse", 2), ("shift_max", 0)]
     picks += [("extremes", point) for point in range(4)]
+    picks += [("requant_edges", 0), ("requant_edges", 31), ("wide_range", 1)]
     for name, point in picks:
         case = cases[name]
         coords, features = kpc.unpack_point(kpc.pack_point(case.coords[point], case.features[point]))
@@ -95,6 +96,8 @@ def check_points():
         model = kpc.run_point(case.layer, case.coords[point], case.features[point]).results
         packed = kpc.unpack_results(kpc.pack_results(model))
         check(f"{name} point {point} against the loop version", list(packed) == expected)
+    for text in make_cases.check_cases(cases.values()):
+        check(text, False)
     return cases
 
 

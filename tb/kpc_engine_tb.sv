@@ -27,6 +27,9 @@ module kpc_engine_tb;
   localparam int REGISTER_WRITES = 49;
   localparam int RW_REGISTERS = 49;
   localparam int LANES = 16;
+  localparam int LONG_RUN_POINTS = 144;
+  localparam int LONG_RUN_EXTRA = 4;
+  localparam int RESET_KINDS = 5;
   localparam int POINT_CYCLES = 256;
   localparam int CFG_LATENCY = 12;
   localparam int CORE_RESET_CYCLES = 4;
@@ -127,6 +130,7 @@ module kpc_engine_tb;
   int expect_beat [$];
   logic expect_guard_end [$];
   real point_first_time [0:MAX_POINTS-1];
+  int res_transfers;
   real last_result_time;
   logic weight_guard;
 
@@ -429,6 +433,7 @@ module kpc_engine_tb;
     logic guard_end;
     if (monitors_on && res_valid && res_ready) begin
       last_result_time = $realtime;
+      res_transfers = res_transfers + 1;
       if (expect_queue.size() == 0) begin
         report_error($sformatf("unexpected result beat %h", res_data));
       end else begin
@@ -441,7 +446,7 @@ module kpc_engine_tb;
           report_error($sformatf("case %s point %0d beat %0d mismatch in channels%s\n  expected %h\n  got      %h",
                                  name, point, beat, channel_list(expected, res_data, beat), expected, res_data));
         end
-        if (beat == 0) begin
+        if (beat == 0 && point < MAX_POINTS) begin
           point_first_time[point] = $realtime;
         end
         if (guard_end) begin
@@ -657,15 +662,19 @@ module kpc_engine_tb;
     end
   endtask
 
+  task automatic push_expected_point(input int point, input int number, input logic last);
+    for (int beat = 0; beat < RESULT_BEATS; beat++) begin
+      expect_queue.push_back(case_results[RESULT_BEATS * point + beat]);
+      expect_case.push_back(case_name);
+      expect_point.push_back(number);
+      expect_beat.push_back(beat);
+      expect_guard_end.push_back(last && beat == 0);
+    end
+  endtask
+
   task automatic push_expected();
     for (int point = 0; point < case_points; point++) begin
-      for (int beat = 0; beat < RESULT_BEATS; beat++) begin
-        expect_queue.push_back(case_results[RESULT_BEATS * point + beat]);
-        expect_case.push_back(case_name);
-        expect_point.push_back(point);
-        expect_beat.push_back(beat);
-        expect_guard_end.push_back(point == case_points - 1 && beat == 0);
-      end
+      push_expected_point(point, point, point == case_points - 1);
     end
   endtask
 
@@ -716,7 +725,7 @@ module kpc_engine_tb;
     int waited;
     int limit;
     waited = 0;
-    limit = 4000 + result_limit_per_point * case_points;
+    limit = 4000 + result_limit_per_point * (expect_queue.size() / RESULT_BEATS);
     while (expect_queue.size() != 0) begin
       @(posedge clk);
       waited = waited + 1;
@@ -885,12 +894,17 @@ module kpc_engine_tb;
     logic [15:0] pending;
     logic completed;
     real rise;
+    int beat_target;
 
     load_case("basic");
     random_traffic();
     drop_check = 1'b0;
     traffic_done = 1'b0;
     hold = random_range(20, 9000);
+    if (kind == 4) begin
+      full_rate();
+      hold = 0;
+    end
     $display("reset scenario %0d after %0d cycles of traffic", kind, hold);
     fork : traffic
       begin
@@ -982,6 +996,35 @@ module kpc_engine_tb;
       check_core_reset_values(1'b1, ADDR_POINT_COUNT);
       push_weights(WEIGHT_BEATS);
       random_traffic();
+      rerun_after_reset();
+    end
+
+    // a reset right after the first result beat of a point, while its other beats drain
+    if (kind == 4) begin
+      beat_target = res_transfers + RESULT_BEATS * random_range(0, case_points - 1) + 1;
+      while (res_transfers < beat_target && !traffic_done) begin
+        @(posedge clk);
+      end
+      if (traffic_done) begin
+        report_error("the case ended before the reset point");
+      end
+      disable traffic;
+      settle_master();
+      wait_clear_time(CORE_RESET_CYCLES * clk_period_ns);
+      core_fall();
+      #(CORE_RESET_CYCLES * clk_period_ns);
+      core_quiet_rise();
+      if (cfg_waiting) begin
+        finish_pending_write();
+      end
+
+      // beats transferred before the ports entered reset were checked, the rest are lost
+      flush_expected();
+      repeat (2 * POINT_CYCLES) @(posedge clk);
+      cfg_check(ADDR_POINT_COUNT, 32'h0);
+      check_core_reset_values(1'b1, ADDR_POINT_COUNT);
+      push_stream();
+      push_weights(WEIGHT_BEATS);
       rerun_after_reset();
     end
     drop_check = 1'b1;
@@ -1293,19 +1336,19 @@ module kpc_engine_tb;
   endtask
 
   task automatic test_resets();
-    int order [0:3];
+    int order [0:RESET_KINDS-1];
     int swap;
     int other;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < RESET_KINDS; i++) begin
       order[i] = i;
     end
-    for (int i = 3; i > 0; i--) begin
+    for (int i = RESET_KINDS - 1; i > 0; i--) begin
       other = random_range(0, i);
       swap = order[i];
       order[i] = order[other];
       order[other] = swap;
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < RESET_KINDS; i++) begin
       reset_scenario(order[i]);
     end
   endtask
@@ -1326,6 +1369,64 @@ module kpc_engine_tb;
     run_case("extremes");
     run_case("sparse");
     run_case("shift_max");
+    run_case("requant_edges");
+    run_case("wide_range");
+  endtask
+
+  // the workload repeated past 128 points, then points that wait for the next run
+  task automatic test_long_run();
+    logic [31:0] status;
+    logic [31:0] done;
+    logic [31:0] previous;
+    real limit_time;
+    full_rate();
+    load_case("workload");
+    for (int number = 0; number < LONG_RUN_POINTS + LONG_RUN_EXTRA; number++) begin
+      for (int i = 0; i < POINT_BEATS; i++) begin
+        nbr_queue.push_back(case_stream[POINT_BEATS * (number % case_points) + i]);
+      end
+    end
+    push_weights(WEIGHT_BEATS);
+    write_registers();
+    cfg_write(ADDR_POINT_COUNT, 32'(LONG_RUN_POINTS));
+    wait_weights();
+    for (int number = 0; number < LONG_RUN_POINTS; number++) begin
+      push_expected_point(number % case_points, number, number == LONG_RUN_POINTS - 1);
+    end
+    start_run();
+
+    // BUSY is read ahead of POINTS_DONE, so a clear BUSY means the count is complete
+    previous = '0;
+    limit_time = $realtime + clk_period_ns * real'(4000 + result_limit_per_point * LONG_RUN_POINTS);
+    while (expect_queue.size() != 0) begin
+      cfg_read(ADDR_STATUS, status);
+      cfg_read(ADDR_POINTS_DONE, done);
+      if (done < previous || done > 32'(LONG_RUN_POINTS)) begin
+        report_error($sformatf("POINTS_DONE read %0d after %0d in a run of %0d", done, previous, LONG_RUN_POINTS));
+      end
+      if (!status[0] && done != 32'(LONG_RUN_POINTS)) begin
+        report_error($sformatf("STATUS.BUSY cleared with POINTS_DONE at %0d of %0d", done, LONG_RUN_POINTS));
+      end
+      previous = done;
+      if ($realtime > limit_time) begin
+        report_fatal($sformatf("long run: %0d result beats missing", expect_queue.size()));
+      end
+    end
+    check_idle(LONG_RUN_POINTS);
+
+    // the extra points are held and give no results without a run
+    repeat (2 * POINT_CYCLES) @(posedge clk);
+    if (nbr_transfers != POINT_BEATS * (LONG_RUN_POINTS + LONG_RUN_EXTRA)) begin
+      report_error($sformatf("%0d neighbor beats accepted, expected %0d", nbr_transfers,
+                             POINT_BEATS * (LONG_RUN_POINTS + LONG_RUN_EXTRA)));
+    end
+    cfg_write(ADDR_POINT_COUNT, 32'(LONG_RUN_EXTRA));
+    for (int number = 0; number < LONG_RUN_EXTRA; number++) begin
+      push_expected_point(number, number, number == LONG_RUN_EXTRA - 1);
+    end
+    start_run();
+    wait_results();
+    check_idle(LONG_RUN_EXTRA);
   endtask
 
   // setup at time 0, before the clocks run
@@ -1380,6 +1481,7 @@ module kpc_engine_tb;
     res_ready_percent = 100;
     res_phase_left = 0;
     last_result_time = 0.0;
+    res_transfers = 0;
     weight_guard = 1'b0;
     for (int i = 0; i < MAX_POINTS; i++) begin
       point_first_time[i] = 0.0;
@@ -1426,6 +1528,7 @@ module kpc_engine_tb;
       "resets": test_resets();
       "handshake": test_handshake();
       "cases": test_cases();
+      "long_run": test_long_run();
       default: report_fatal($sformatf("unknown test %s", test_name));
     endcase
     repeat (50) @(posedge clk);
