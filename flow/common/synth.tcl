@@ -9,7 +9,11 @@ source $::env(FLOW_CONFIG)
 foreach file [cell_libs SS RVT] {
   read_liberty -lib -overwrite -setattr liberty_cell $file
 }
+# A hardened block is read as its RTL's black box, so synthesis never waits for the block's own views.
 foreach {name files} $macro_libs {
+  if {$name in $synth_rtl_blocks} {
+    continue
+  }
   foreach file [dict get $files SS] {
     read_liberty -lib -overwrite -setattr liberty_cell $file
   }
@@ -29,6 +33,11 @@ foreach dir [split $::env(RTL_INC)] {
 read_slang {*}$slang_args {*}[split $::env(RTL_FILES)]
 setattr -unset init
 hierarchy -check -top $design_name
+
+# the block's views have no parameters
+foreach {module parameter} $synth_block_params {
+  setparam -unset $parameter t:$module
+}
 
 # generic synthesis
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -1,0 +1,55 @@
+set design_name kpc_engine
+set clock_port clk
+set clock_period 937.5
+
+# synthesis
+# The tiles and the SRAM macros are kept as black boxes, so the netlist holds only the top's own logic.
+set synth_blackboxes {kpc_tile fakeram_256x128 fakeregfile_128x64}
+set synth_params {}
+set synth_rtl_blocks {kpc_tile}
+set synth_block_params {kpc_tile LANES}
+set synth_args {}
+set synth_abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+# The full-adder map gives ripple carries, which the correlation and reduction adders cannot afford, so ABC maps them.
+set synth_adder_map 0
+
+# hardened tile views
+# They come from the tile's abstract target, or from TILE_VIEWS where another set is wanted.
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile_views $::env(TILE_VIEWS)
+} else {
+  set tile_views build/kpc_tile/abstract
+}
+
+# macro views
+# The SRAMs have only a typical view, which serves every corner under the 10% derate of the constraints.
+set sram_lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+set sram_lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set macro_lefs [list \
+  $sram_lef_dir/fakeram_256x128.lef \
+  $sram_lef_dir/fakeregfile_128x64.lef \
+  $tile_views/kpc_tile.lef]
+set macro_libs {}
+foreach sram {fakeram_256x128 fakeregfile_128x64} {
+  set view $sram_lib_dir/$sram.lib
+  dict set macro_libs $sram [dict create SS $view TT $view FF $view]
+}
+dict set macro_libs kpc_tile [dict create \
+  SS $tile_views/kpc_tile_SS.lib \
+  TT $tile_views/kpc_tile_TT.lib \
+  FF $tile_views/kpc_tile_FF.lib]
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 0.5
+set core_margin 2.16
+set tile_channel_max 10.0
+set macro_halo 2.0
+set spine_gap 3.0
+
+# routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+
+# placement
+set place_density 0.60
