@@ -5,6 +5,8 @@ set clock_period 937.5
 # synthesis
 set synth_blackboxes {}
 set synth_params {}
+set synth_rtl_blocks {}
+set synth_block_params {}
 set synth_args {}
 # The adder map's ripple full adders and the speed script left the partial-sum adds 685 ps short before placement.
 # Without the map, the platform's abc_area script, which maps for delay despite its name, met the clock with 48 ps
