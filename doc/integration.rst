@@ -2,11 +2,14 @@
 Integration notes
 =================
 
-``kpc_engine`` is a hard block of about 517 x 259 um (estimate, see
-:doc:`plan`). The NPU places two instances beside its dense tensor array, and
-they share no signal. Each block routes signals on M1 to M7 and carries its
-power grid on M8 and M9, so no NPU signal is routed over it. Its ports and
-registers are specified in :doc:`interface`.
+``kpc_engine`` is a hard block of 526.50 x 265.41 um in its placement with
+stand-in tile views, which have the planned tile outline of 115.0 x 58.1 um.
+The hardened tile measures 111.35 x 56.97 um (``make kpc_tile-floorplan``),
+so the final outline is expected to shrink (see :doc:`plan`). The NPU places
+two instances beside its dense tensor array, and they share no signal. Each
+block routes signals on M1 to M7 and carries its power grid on M8 and M9, so
+no NPU signal is routed over it. Its ports and registers are specified in
+:doc:`interface`.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +30,8 @@ registers are specified in :doc:`interface`.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout. Timing that rests on
-the typical-only SRAM view carries the 10% derate and is an estimate.
+The block is handed off as the views below. Timing that rests on the
+typical-only SRAM view carries the 10% derate and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +118,7 @@ of the LEF.
 The integration assumption is that the NPU places supply bumps over the block
 at a pitch of 45 um per rail in both directions, with the ``VSS`` array
 shifted by half a pitch in x. With the lower left corner of the block at the
-origin, the feed points are the following:
+origin and the outline above, the feed points are the following:
 
 .. list-table::
    :header-rows: 1
@@ -125,20 +128,20 @@ origin, the feed points are the following:
      - y (um)
      - points
    * - ``VDD``
-     - 22.5 + 45i, i = 0 to 10
+     - 22.5 + 45i, i = 0 to 11
      - 22.5 + 45j, j = 0 to 5
-     - 66
+     - 72
    * - ``VSS``
      - 45 + 45i, i = 0 to 10
      - 22.5 + 45j, j = 0 to 5
      - 66
 
-Each feed point lies on the M9 strap of its rail under the bump, because the
-top places one M9 strap of each rail under every bump column. No cell of the
-block is more than about 32 um from a feed point of each rail in the interior
-and about 50 um at the west and east edges.
-A different bump pitch or offset changes the feed points, and the IR-drop
-analysis must then be run again.
+Each feed point is taken on the M9 strap of its rail nearest to the bump.
+The straps of each rail repeat every 10.8 um, so a feed point lies at most
+5.4 um from its bump. No cell of the block is more than about 32 um from a
+feed point of each rail in the interior and about 50 um at the west edge. A
+different bump pitch, offset or block outline changes the feed points, and
+the IR-drop analysis must then be run again.
 
 The static IR drop from the feed points to any cell is at most 3% per rail,
 shared as 2.2% in the top grid and 0.8% inside the tile. The drop in the

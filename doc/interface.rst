@@ -269,7 +269,7 @@ Resets
 ``rst_n`` and ``cfg_rst_n`` may change at any time. Each is sampled by a
 two-flip-flop synchronizer in its own domain, and every register resets
 synchronously, so a reset takes effect only while its clock runs. The
-synchronizer stages themselves have no reset. The tiles receive ``rst_n``
+stages of these reset synchronizers have no reset. The tiles receive ``rst_n``
 through registers in the spine.
 
 .. list-table::
@@ -280,9 +280,10 @@ through registers in the spine.
      - clears
    * - ``rst_n``
      - 4 cycles of ``clk``
-     - every ``clk`` register: registers, point slots, pipelines, result
-       buffer, weight row count, the ``clk`` side of the register handshake.
-       Memory contents are kept.
+     - every control register, valid bit, pointer and counter of the
+       ``clk`` domain: registers, point slots, pipelines, result buffer,
+       weight row count, the ``clk`` side of the register handshake. Data
+       registers and memory contents are kept.
    * - ``cfg_rst_n``
      - 3 cycles of ``cfg_clk``
      - the ``cfg_clk`` side of the register port only
@@ -383,6 +384,10 @@ the pin register from the end of cycle ``u``.
 
 Reset. ``rst_n`` is captured by a pin register like every other input, so a
 word in cycle ``u`` is dropped if ``rst_n`` is low in cycle ``u - 1`` or ``u``.
+The bank write of an ``agg_last`` word and the output buffer copy of a
+``mat_last`` word are also dropped if ``rst_n`` is low in cycle ``u + 1``.
+``rst_n`` low in cycle ``u`` ends any drain, and ``part_valid`` is 0 from cycle
+``u + 2``.
 
 Aggregation. A word with ``agg_valid`` in cycle ``u`` updates the 16
 accumulators ``acc[k'][c]`` at the end of cycle ``u + 2``: each is loaded with

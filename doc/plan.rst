@@ -21,21 +21,19 @@ and each is one instance of this block.
      - module
      - instances
      - contents
-     - size (estimate)
    * - tile
      - ``kpc_tile``
      - 8 of one master
      - aggregation, requantize, matrix stage and drain for 8 input channels
-     - about 27,000 cells
    * - top
      - ``kpc_engine``
      - 1
-     - stream input, correlation, sequencer, reduction, result FIFO,
-       register port, weight load, 17 SRAM macros
-     - about 17,000 cells of its own
+     - stream input, correlation, sequencer, column feeders, reduction,
+       result buffer, register port, weight load, 17 SRAM macros
 
-The placed engine holds about 8 x 27,000 + 17,000 = 233,000 cells and the 17
-macros.
+At first synthesis the engine holds 8 x 26,093 + 22,996 = 231,740 cells and
+the 17 macros, against estimates of 27,000 cells a tile and 17,000 for the
+top. The measured figures and their runs are listed under `Floorplan`_.
 
 Data flow
 =========
@@ -73,18 +71,22 @@ the length of a pair, and eight pairs give the 256 cycles of a point.
    * - stream input
      - top, west end
      - one beat into the coordinate memory or two feature memories
-     - skid buffer, slot pointers, beat count
+     - pin register, one tap register per column, slot count, beat position
    * - correlation
      - top, spine center
      - two exact squared distances, shift, clamp, two table reads
-     - 15 kernel points, 64-entry table
+     - kernel points of the pair, decoded shift
    * - sequencer
      - top, spine center
-     - one control word to all tiles, memory addresses
-     - point and pair counters, result credits
+     - one control word to all columns, memory addresses
+     - point cycle, matrix row, point and credit counts
+   * - column feeder
+     - top, each column
+     - control word, weights and memory addresses registered for two tiles
+     - one register stage
    * - aggregation
      - tile
-     - 16 products UQ0.8 x INT8 into 16 accumulators
+     - 32 nibble products, 16 accumulators updated
      - 16 x 21 bits
    * - requantize
      - tile
@@ -92,7 +94,7 @@ the length of a pair, and eight pairs give the 256 cycles of a point.
      - two banks of 16 INT8
    * - matrix
      - tile
-     - 16 products INT8 x INT8 into partials
+     - 16 lanes of four Booth rows, one partial update each
      - 32 x 22 bits
    * - drain
      - tile
@@ -105,11 +107,11 @@ the length of a pair, and eight pairs give the 256 cycles of a point.
    * - results
      - top, east end
      - one 256-bit beat
-     - result FIFO of 8 beats
+     - result buffer of 8 beats
    * - weight load
      - top, south
      - one row into one weight memory
-     - row count
+     - pin register, row count
    * - register port
      - top, north center
      - one access per handshake
@@ -129,14 +131,14 @@ weight set is 8 x 240 = 1,920 beats.
 Lane count
 ----------
 
-The lane count ``LANES`` is planned at 16 and may fall to 12 if the first
-synthesis demands it. A row of 16 bytes fixed to 16 lanes would then take two
-cycles and a point 512 cycles. Below 16 lanes the 4,096 products of a tile and
-point therefore run as one sequence, ordered by value and then by output
-channel. Lane ``i`` takes element ``base + i`` through a two-row buffer and a
-rotator, and the sequence continues across pairs and points, so a point takes
-4,096 / ``LANES`` cycles on average (about 341 at 12 lanes). The tile port
-schedule in :doc:`interface` is the one for 16 lanes.
+The tile is built with ``LANES`` = 16. The plan allowed a fall to 12 lanes if
+the first synthesis demanded it, but that synthesis gave 26,093 cells a tile
+against the estimate of 27,000, so 16 lanes were kept. With fewer lanes a row
+of 16 bytes fixed to the lanes would take two cycles and a point 512 cycles.
+A narrower tile must therefore run the 4,096 products of a point as one
+sequence through a two-row buffer and a rotator, at 4,096 / ``LANES`` cycles a
+point. That path is not written, and any other value of ``LANES`` stops
+elaboration.
 
 Number ranges
 =============
@@ -151,10 +153,13 @@ Every width is the smallest two's complement width that holds the exact range.
      - width
    * - coordinate difference
      - -65,535 to 65,535
-     - 17 bits
+     - 17 bits, kept as a 16-bit magnitude
    * - squared distance
      - 0 to 3 x 65,535\ :sup:`2` = 12,884,508,675, below 2\ :sup:`34`
      - 34 bits unsigned
+   * - aggregation nibble product (4-bit weight nibble times INT8)
+     - -1,920 to 1,905
+     - 12 bits
    * - aggregation product (0 to 255 times -128 to 127)
      - -32,640 to 32,385
      - 16 bits
@@ -167,9 +172,12 @@ Every width is the smallest two's complement width that holds the exact range.
    * - partial, 15 x 8 = 120 products
      - -1,950,720 to 1,966,080, within 2\ :sup:`21` = 2,097,152
      - 22 bits
+   * - column sum, column ``c`` (2c + 2 partials)
+     - up to 8 x 1,966,080 = 15,728,640 after column 3
+     - 23, 24, 25 and 25 bits
    * - engine sum, 8 tiles
      - -15,605,760 to 15,728,640, within 2\ :sup:`24`
-     - 25 bits, sign-extended to 32
+     - 25 bits, sign-extended to 32 at the pins
 
 The pad kernel point adds zero products, so it does not widen any range.
 
@@ -189,37 +197,97 @@ and its data valid within ``X``.
      - stage
      - place
    * - C
-     - coordinate memory read, then the three differences to both kernel points
+     - coordinate memory read, differences to both kernel points in both
+       orders, magnitude selected
      - spine center
    * - C + 1
-     - three squares and their sum, compressed in carry-save form
+     - three squares and their sum, compressed from 27 rows to 3 in carry-save
+       form
      - spine center
    * - C + 2
-     - final add, shift by ``s_c`` and clamp to 63
+     - final add, shift window and clamp to 63
      - spine center
    * - C + 3
-     - table read, two UQ0.8 weights
+     - table read, two UQ0.8 weights, pad weight forced to 0
      - spine center
    * - C + 4
-     - column feeder register for weights, feature memory read
+     - column feeder register for weights, control and the feature read
+       address
      - spine, in the column
    * - C + 5
-     - tile pin register
-     - tile
+     - feature memory read, weights and features at the tile pins, tile pin
+       register
+     - spine and tile
    * - C + 6
-     - 16 products
+     - 32 nibble products
      - tile
    * - C + 7
      - accumulator add, written at the eighth edge
      - tile
 
-The feature memory is read in C + 4 and its data are registered in the column
-feeder beside the weights, so features and weights reach the tile pins in the
-same cycle. Each accumulator closes its 21-bit add in one cycle. The macro
-read takes 218 ps in the typical view and 240 ps with the 10% derate, so the
-subtract in cycle C has about 937.5 - 240 - 28 - 20 = 650 ps after the
-uncertainty and a setup of about 20 ps. The wire from the table register to
-the farthest column feeder, about 190 um, has cycle C + 4 to itself.
+The feature memory stands beside its two tiles, and its read data drive the
+tile pins directly, so features and weights reach the tile pin registers in
+the same cycle. The correlation shift is static during a run, so it is decoded
+every cycle into a one-hot window select and an overflow mask ahead of use.
+This keeps a barrel shifter out of the cycle C + 2, which also holds the final
+34-bit add. The macro read takes 218 ps in the typical view and 240 ps with
+the 10% derate, so the subtract in cycle C has about 937.5 - 240 - 28 - 20 =
+650 ps after the uncertainty and a setup of about 20 ps. The wire from the
+table register to the farthest column feeder, about 190 um, has cycle C + 4 to
+itself.
+
+Tile pipeline
+-------------
+
+Every tile input is registered at its pin, and every output leaves from a
+flip-flop. The spine has 550 ps of each tile port's period and the tile the
+rest, which leaves the tile 937.5 - 550 - 28 = 359.5 ps less setup from a pin
+to its register and from its output register to the pin. These budgets are
+those of the tile's sign-off configuration.
+
+A whole 8 x 8 multiply does not fit its cycle, so aggregation splits each
+UQ0.8 weight into two 4-bit nibbles. Each of the 16
+weight-feature pairs gives two 12-bit nibble products, which are registered.
+In the next cycle one carry-save add joins the accumulator, the low product
+and the high product shifted by four, and the accumulator is loaded instead on
+``agg_first``. The accumulator banks are clock gated by the stage's valid bit.
+
+Requantize works on the accumulators in the cycle after the last add and
+writes one of two banks. The sum is shifted arithmetically with one extra bit
+below it, which catches the rounding bit. Saturation is decided from the
+truncated value before the rounding increment, so the increment stays eight
+bits wide.
+
+The matrix stage has no room for a multiplier in the cycle of the 32-to-1
+value select. Each lane therefore recodes its weight byte into four radix-4
+Booth digits and registers four 10-bit rows chosen from the value, its double
+and their negatives. In the next cycle the four rows are reduced to two in two
+carry-save levels before the partial sum joins, because the partial arrives
+late behind the half and first selects. The low and high halves of the
+partials are separate gated banks. A ``mat_last`` word copies all 32 partials
+into the output buffer one cycle later, and the drain reads the buffer at one
+partial per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port-visible latency
+     - cycles
+   * - aggregation word to accumulator update
+     - ``u + 2``
+   * - ``agg_last`` word to requantize bank write
+     - ``u + 3``
+   * - matrix word to partial update
+     - ``u + 2``
+   * - ``mat_last`` word to output buffer copy
+     - ``u + 3``
+   * - ``drain_start`` to first ``part_valid``
+     - ``u + 2``
+
+A value in cycle ``u`` is present at the tile's input port in that cycle, and
+each update is written at the end of the cycle shown. The SVA assertions in
+the tile check the two cycles from port to accumulator, and the assertions in
+the top check the five cycles from coordinate data to the tile port.
 
 Schedule
 --------
@@ -243,6 +311,8 @@ input or output port.
      - requantized values written into bank ``j mod 2``
    * - S + 40 + 32j + i
      - matrix row ``i`` of pair ``j`` at the tile pins, weight memory row ``32j + i``
+   * - S + 255
+     - last coordinate read of the point, the slot is released after it
    * - S + 256
      - first coordinate read of the next point
    * - S + 280 to S + 295
@@ -252,15 +322,13 @@ input or output port.
    * - S + 298
      - partials copied to the output buffer
    * - S + 299
-     - ``drain_start`` to column 0, at the earliest
-   * - S + 301 + i
-     - partial ``i`` leaves the tiles of column 0
+     - ``drain_start`` at column 0
    * - S + 301 + c + i
      - partial ``i`` leaves the tiles of column ``c``
-   * - S + 305 + i
-     - sum of output channel ``i`` at the east end
-   * - about S + 337
-     - last result beat written into the result FIFO
+   * - S + 306 + i
+     - sum of output channel ``i`` in the column 3 register
+   * - S + 337
+     - last result beat written into the result buffer at the end of the cycle
 
 A bank is read by the matrix stage from S + 40 + 32j to S + 71 + 32j and
 rewritten at S + 103 + 32j, so the two banks never collide, also across points.
@@ -269,85 +337,126 @@ Reduction and results
 =====================
 
 Each tile drains its 32 partials at one per cycle in output-channel order.
-Column ``c`` adds its two tiles' partials to the registered sum from column
-``c - 1`` and passes the result east through one register. The drain start
-passes east through the same registers, so column ``c`` starts its drain ``c``
+Column ``c`` registers its two tiles' partials, adds them to the registered
+sum from column ``c - 1`` in one carry-save level and one carry-propagate add,
+and passes the result east through one register. The drain start passes east
+through one register per column, so column ``c`` starts its drain ``c``
 cycles after column 0 and adds partials of the same output channel. No adder
 has more than three inputs, and no wire crosses more than one column in a
-cycle. At the east end the 25-bit sums are sign-extended and collected into
-beats of eight, beat ``b`` holding output channels ``8b`` to ``8b + 7``.
+cycle. At the east end the 25-bit sums are collected into beats of eight, beat
+``b`` holding output channels ``8b`` to ``8b + 7``. The eighth sum of a beat
+goes to the result buffer straight from the column 3 register.
 
-Result FIFO
------------
+Result buffer
+-------------
 
-The last beat of a point enters the FIFO about 337 cycles after the point
-starts: 295 cycles to the last matrix word, 4 to the drain start, 2 + 31 for
-column 0 to drain, 3 more for column 3, and 2 for the east end. This latency
-lies between one and two point periods (256 < 337 < 512), so at full rate the
-results of two points are in flight at once, and the FIFO holds 8 beats.
+The last beat of a point enters the buffer 337 cycles after the point starts:
+295 cycles to the last matrix word, 4 to the drain start, 2 + 31 for column 0
+to drain, 3 more for column 3, and 2 through the capture and sum registers
+of column 3. This latency lies between one and two point periods (256 < 337 <
+512), so at full rate the results of two points are in flight at once, and the
+buffer holds 8 beats. It is built as a FIFO of 7
+entries of 200 bits plus the output register, which counts as the eighth
+beat.
 
-Credits protect the FIFO. A point takes 4 credits when it starts, and a credit
-returns when a beat leaves on ``res_data``. With 4 beats of space the next
-point would wait for the previous point's last beat, and the rate would fall to
-about one point per 340 cycles. Because a point only starts with its space
-reserved, the datapath never stalls inside a point, and no stall signal fans
-out across the spine.
+Credits protect the buffer. The sequencer starts with 8 credits, a point takes
+4 when it starts, and a credit returns one cycle after each beat leaves on
+``res_data``. With 4 beats of space the next point would wait for the previous
+point's last beat, and the rate would fall to about one point per 340 cycles.
+Because a point only starts with its space reserved, the datapath never stalls
+inside a point, and no stall signal fans out across the spine.
 
-The output register and the FIFO pop take ``res_ready`` straight from the pin.
-A registered copy would let the output register learn of a transfer one cycle
-late and offer the same beat twice. The path has 937.5 - 375 - 28 = 534 ps
-less setup and drives the enables of 257 output flip-flops, so the output stage
-sits against the east edge.
+The output register holds eight 25-bit sums, and each is sign-extended to 32
+bits by wiring at the pins. The output register load, the FIFO pop and the
+``res_valid`` update take ``res_ready`` straight from the pin. A registered
+copy would let the output register learn of a transfer one cycle late and
+offer the same beat twice. The path has 937.5 - 375 - 28 = 534.5 ps less setup
+and ends at one clock-gate enable, the FIFO pointers and count, ``res_valid``
+and the credit flip-flop, so the output stage sits against the east edge.
 
 Port registers
 ==============
 
 Every functional input except ``res_ready`` is captured by a flip-flop next to
 its pin, and every functional output leaves from one. ``nbr_ready``,
-``wgt_ready`` and ``res_valid`` come straight from flip-flops, and the stream
-and weight inputs land in two-entry skid buffers. The neighbor stream budget
-of 610 ps leaves 937.5 - 610 - 28 = 299.5 ps less setup for the wire from the pin
-to its register, and the same for the ready flip-flop to its pin, so these
-registers sit at the west edge. The budgets of every interface are listed in
-:doc:`integration`.
+``wgt_ready`` and ``res_valid`` come straight from flip-flops.
+
+Two-entry skid buffers behind the stream and weight inputs were planned at
+first and not built, because no accepted beat ever has to wait.
+``nbr_ready`` is computed a cycle ahead from the slot count and the beat position, and it
+admits a first beat only while a slot is free for it. The feature and
+coordinate memories have their own write ports, so the stream writes never
+stall. ``wgt_ready`` is 1 only while the engine is idle, when no weight row is
+read, so weight writes never stall either. A single pin register therefore
+holds each accepted beat until it moves on at the next edge.
+
+Behind the stream pin register the beat passes east through one tap register
+per column. Column 0 writes its feature memories from the pin register,
+column 1 writes its feature memories and the coordinate memory from the first
+tap, and columns 2 and 3 from the next two. The last beat of a point is
+written by column 3, and only then does the point count as stored.
+
+The neighbor stream budget of 610 ps leaves 937.5 - 610 - 28 = 299.5 ps less
+setup for the wire from the pin to its register, and the same for the ready
+flip-flop to its pin, so these registers sit at the west edge. The budgets of
+every interface are listed in :doc:`integration`.
 
 Control and registers
 =====================
 
-The sequencer sends one control word per cycle to all tiles (``agg_*``,
-``mat_*``, ``drain_start``) with the memory addresses. This word is the only
-global control, and it is registered in each column beside the feeder.
+The sequencer sends one control word per cycle to all columns (``agg_*``,
+``mat_*``, drain) with the memory addresses. This word is the only global
+control, and each column feeder registers it for its two tiles. The feeder
+also steers its two weight memories, taking the load address and data while
+idle and the read address while busy. Loads are accepted only while idle and
+rows are read only while busy, so the two never meet.
 
 The register file holds the kernel points, the table, both shifts, the point
 count, start and status. It sits in the ``clk`` domain next to the correlation
 unit, so the correlation and requantize logic read it without a crossing.
 Writes while ``BUSY`` is 1 are dropped, and ``BUSY`` clears only after the last
-point's last beat has entered the result FIFO. At that time the last matrix
+point's last beat has entered the result buffer. At that time the last matrix
 row has been read, so a weight load or shift write that follows cannot reach a
-point in progress. Weight beats are accepted only while the engine is idle.
+point in progress. Weight beats are accepted only while the engine is idle,
+and ``wgt_ready`` falls in the cycle after a start.
 
 Register crossing
 -----------------
 
-The ``cfg_clk`` side captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` when
-an access begins and raises a request level. The level crosses into ``clk``
-through a two-flop synchronizer. The ``clk`` side performs the access in one
-cycle, loads a read-data register and raises a done level, which crosses back
-through a two-flop synchronizer. The ``cfg_clk`` side then pulses ``cfg_ack``,
-loads ``cfg_rdata`` from the read-data register and lowers its request, and the
-``clk`` side lowers done when it sees the request low. A new access begins only
-when the synchronized done is low. The captured request fields and the
-read-data register are stable for at least two cycles of the receiving clock
-before they are sampled, so they cross as qualified buses.
+The ``cfg_clk`` side begins an access when ``cfg_req`` is 1, no request is
+open, the synchronized done level is low and ``cfg_ack`` is 0. It captures
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` into a held register and raises a
+request level, which crosses into ``clk`` through a two-flop synchronizer. The
+``clk`` side takes the request once, registers the decoded register select in
+the next cycle and performs the access in the cycle after that. The access
+itself takes one cycle and loads a read-data register. A done level then
+rises and stays high while the synchronized request is high, and it crosses
+back through a two-flop synchronizer. The ``cfg_clk`` side then pulses
+``cfg_ack``, loads ``cfg_rdata`` from the read-data register and lowers its
+request, and the ``clk`` side lowers done when it sees the request low. The
+held request fields and the read-data register are stable for at least two
+cycles of the receiving clock before they are sampled, so they cross as
+qualified buses.
 
-The request and done synchronizers, the done flip-flop and the read-data
-register in the ``clk`` domain take no reset from ``rst_n``. They keep
-following the handshake while the ``clk`` logic is in reset, and no access is
-performed then. An access in flight across ``rst_n`` is therefore performed
-once, before the reset or after it, and ``cfg_rdata`` never mixes two values.
-The ``cfg_clk`` side sets its done synchronizer to 1 on ``cfg_rst_n``, so after
-that reset it waits for the real done level to be seen low before it begins an
-access.
+The ``cfg_ack`` cycle still shows the finished access on ``cfg_req``, so no
+access begins in that cycle. In the ``clk`` domain the request synchronizer,
+the take, decode and perform stages and the done level reset with ``rst_n``.
+The held access fields and the read-data register have no reset. In the
+``cfg_clk`` domain the request level and ``cfg_ack`` reset with the port
+flip-flops, ``cfg_rdata`` resets to 0, and the done synchronizer has no reset,
+so the first value it shows after ``cfg_rst_n`` is the ``clk`` side's own.
+
+An access in flight across ``rst_n`` keeps its request level high, because
+``rst_n`` does not reach the ``cfg_clk`` side. The ``clk`` side takes the
+request again after it leaves reset and performs it on the reset register
+values. If it had already performed the access before the reset, the access
+is performed a second time, and a read returns the second value. The
+``clk`` side takes no request for 31 cycles after it leaves reset. The
+``cfg_clk`` side may still be sampling the read data of an access performed
+before the reset, and the pause keeps a repeated access from changing that
+register under it for any ``cfg_clk`` period up to 13 ns. Done is raised only
+while the request is still seen, so a request that ``cfg_rst_n`` withdraws
+leaves no stray done behind.
 
 Clocks
 ======
@@ -374,54 +483,73 @@ top tree is balanced to the tile clock pins with the tile insertion delay
 subtracted, and flat timing across both levels checks the result. The timing
 uncertainty is 28 ps for setup and 8 ps for hold.
 
-The two clocks meet only in the register crossing. Its level and bus paths are
-constrained with a datapath-only maximum delay of one ``clk`` period, which
-keeps the skew between bus bits well under the two-cycle synchronizer latency.
-There is no other path between the clocks.
+The two clocks meet only in the register crossing. Every path between them is
+constrained with a datapath-only maximum delay of one ``clk`` period in each
+direction, which keeps the skew between bus bits well under the two-cycle
+synchronizer latency, and hold between them is not checked. There is no other
+path between the clocks.
 
-Clock gates are instantiated through a wrapper around the ICGx cells with
+Clock gates are instantiated through a wrapper around the ICGx1 cell with
 ``scan_en`` on the test enable. Every register bank that has an enable is gated
-(accumulators, requantize banks, partials, output buffer, stream staging,
-register file, result FIFO). The gate enable of a bank with reset values
-includes the reset term, so the bank is clocked while its reset is asserted.
+(accumulators, requantize banks, partials, output buffer, stream taps,
+column feeder weight path, register file, result buffer). The gate enable of a
+bank with reset values includes the reset term, so the bank is clocked while
+its reset is asserted.
 
 Resets
 ======
 
 The scan flip-flops of ASAP7 have no asynchronous reset, so every register
-resets synchronously. Each reset pin feeds only a two-flop synchronizer in its
-own domain. In the ``clk`` domain the synchronizer output drives the port
-flip-flops and one distribution stage. That stage consists of the ``rst_n``
-pin register inside each tile and one register in each spine column and at
-the center for the top logic, so all logic behind the ports enters and leaves
-reset at the same edge. The port flip-flops (``nbr_ready``, ``wgt_ready``,
-``res_valid``) enter reset one cycle before that logic, from the synchronizer
-output, and stay in reset until one cycle after it, through one more
-register. No port
-accepts a beat at an edge where the logic behind it is in reset. The
-``cfg_clk`` side follows the same pattern for ``cfg_ack``.
+resets synchronously. Each reset pin feeds only the first of four
+flip-flops without reset in its own domain. Stages one and two form the
+synchronizer, stage three is the logic reset, and stage four follows it. The
+port flip-flops (``nbr_ready``, ``wgt_ready``, ``res_valid``, and ``cfg_ack``
+in the ``cfg_clk`` domain) reset on the AND of stages two, three and four.
+They therefore enter reset one edge before the logic behind them and leave it
+one edge after, and no port accepts or offers a beat at an edge where that
+logic is in reset. Stage three is part of the AND so that a pin low at a
+single edge leaves no gap between stages two and four.
 
-The minimum low time follows from the synchronizer alone. A low pulse longer
-than one period plus the setup and hold window of the first stage is sampled
-cleanly at least once, so two periods of the domain's own clock always reset
-the whole domain. A shorter pulse resets the whole domain or none of it,
-because one synchronizer output drives every reset. One reset edge clears each
-pipeline, because every valid bit, pointer and counter has a synchronous
-reset, and the register crossing needs no reset as described above. The binding minimum low times are those of :doc:`interface`,
-and they include this requirement.
+The top logic takes its reset straight from stage three. Each tile receives
+``rst_n`` through one register in its spine column and then its own pin
+register, so the tiles enter and leave reset two edges after the top logic.
+Nothing reaches a tile while it lags after a reset, because a point starts
+only through a register access and no access is performed for 31 cycles. When
+a reset begins, the reduction registers are already in reset while the tiles
+still run for two edges, so partials drained then are dropped.
 
-A reset clears the registers of its domain and keeps the memory contents, so
-``rst_n`` frees the point slots and empties the result FIFO.
+The minimum low times are 4 cycles of ``clk`` for ``rst_n`` and 3 cycles of
+``cfg_clk`` for ``cfg_rst_n``, as given in :doc:`interface`. One reset edge
+clears each pipeline, because every valid bit, pointer and counter has a
+synchronous reset. A reset clears the registers of its domain and keeps the
+memory contents, so ``rst_n`` frees the point slots and empties the result
+buffer.
 
 Scan
 ====
 
-Nine chains are stitched by clock domain and placement. Chains 0 to 7 are in
-the ``clk`` domain, and chain ``t`` threads tile ``t``'s single chain and a
-share of the top flip-flops near that tile. Chain 8 holds the ``cfg_clk``
-flip-flops. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` held
-at 1. No chain ends on the first stage of a synchronizer. The chain lengths
-are set at scan insertion and stated in the README.
+Nine chains are stitched by clock domain and placement after global
+placement, where the flow swaps every flip-flop for its scan twin. Chains 0 to
+7 are in the ``clk`` domain, and chain ``t`` threads tile ``t``'s single chain
+and a share of the top flip-flops near that tile. Chain 8 holds the
+``cfg_clk`` flip-flops. In the ``shift`` mode both clocks run at 10 ns with
+``scan_en`` held at 1. No chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flip-flops
+     - run
+   * - tile chain
+     - 3,301
+     - ``make kpc_tile-place``
+   * - 0 to 7, top share
+     - 671 or 672, plus one tile chain
+     - top placement with stand-in tile views
+   * - 8
+     - 89
+     - top placement with stand-in tile views
 
 Memories
 ========
@@ -451,7 +579,9 @@ Memories
      - 240 rows used
 
 Every memory sits behind a wrapper module. The project models both macro types
-itself, with plain overwrite and a defined read during write. The models in
+itself, with plain overwrite and a defined read during write. The register
+file returns the old word when the word being read is written, and a write
+cycle of the single-port memory leaves its read data unchanged. The models in
 the PDK do not serve, because the single-port model ORs each write into the old
 word and the register-file model has the wrong ports. A memory read during
 write never occurs in normal operation. Slots keep the stream and the
@@ -461,12 +591,13 @@ idle.
 The only timing view of the macros is one typical Liberty file, so the macros
 carry a 10% derate, and every figure that rests on them is an estimate. The
 signal pins are M4 squares on the left edge of the LEF, and M4 is horizontal
-and right-way only. The macros therefore stand upright in R0, MX, MY or R180
-with the pin edge facing a vertical lane of standard cells, and a quarter turn
-is never used. The read data of the weight memory are in the lower 37 um of
-the pin edge, and the memories of the upper tiles are placed MX so that their
-read data face the upper tile. The macro supply pins are horizontal M4
-stripes, joined from the grid above.
+and right-way only. The macros therefore stand upright with the pin edge
+facing a vertical lane of standard cells, and a quarter turn is never used.
+Every macro of the top is placed in R0 or MX with its pin edge to the west.
+The read data of the weight memory are in the lower 37 um of the pin edge, and
+the memories of the upper tiles are placed MX so that their read data face the
+upper tile. The macro supply pins are horizontal M4 stripes, joined by the M5
+straps that cross them.
 
 Floorplan
 =========
@@ -477,6 +608,8 @@ row holds tiles 1, 3, 5 and 7 mirrored about the x axis, so that all pins face
 the spine between the rows. Column ``c`` holds tiles ``2c`` and ``2c + 1``,
 which take input channels ``16c`` to ``16c + 15``. The channels between tiles
 are plain and at most 10 um wide.
+
+Both levels were first sized from estimates.
 
 .. list-table::
    :header-rows: 1
@@ -502,35 +635,69 @@ are plain and at most 10 um wide.
    * - column width
      - tile row divided by four
      - about 123 um
-   * - measured at first synthesis
-     - see the README
-     -
 
 The tile utilization counts standard cells over the core. The top utilization
 counts standard cells, SRAM macros and the eight tile footprints over the core,
 as the flow does. The tiles take 8 x 6,670 = 53,400 um\ :sup:`2`, the macros
 8 x 1,404 + 9 x 281 = 13,800 um\ :sup:`2` and the top cells about 2,400
 um\ :sup:`2`, so 52% gives 69,600 / 0.52 = 133,800 um\ :sup:`2`. A 2:1
-rectangle of that area is 517 x 259 um. These figures are estimates, and the
-first synthesis replaces them. The project measures both utilizations with its
-own script.
+rectangle of that area is 517 x 259 um. The flow sizes each core from the
+synthesized cell area at the same utilization and aspect, and the project
+measures both utilizations with its own script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measured
+     - value
+     - run
+   * - tile, first synthesis
+     - 26,093 cells, 3,301 flip-flops
+     - ``make kpc_tile-synth``
+   * - tile core
+     - 109.188 x 54.810 um, sized at 58% on 3,470.8 um\ :sup:`2` of cells
+       with scan flip-flops
+     - ``make kpc_tile-floorplan``
+   * - tile, routed
+     - 29,020 standard cells, 63.9% of the core
+     - ``make kpc_tile-final``
+   * - tile setup at SS after Vt recovery
+     - WNS +10.9 ps, worst hold +5.6 ps at FF
+     - ``make kpc_tile-final``
+   * - top, first synthesis
+     - 22,996 cells of its own logic
+     - ``make kpc_engine-synth``
+   * - top core
+     - 522.18 x 261.09 um, 52.6% utilization
+     - top placement with stand-in tile views of 115.0 x 58.1 um
+   * - top spine and channels
+     - spine 145.0 um high, channels 9.83 um, column pitch 124.8 um
+     - top placement with stand-in tile views
+   * - top setup at SS after placement (estimate)
+     - WNS -0.8 ps
+     - top placement with stand-in tile views
+
+With its 1.08 um margin the hardened tile measures 111.35 x 56.97 um
+(``make kpc_tile-floorplan``), smaller than the stand-in view, so the top
+outline will shrink when the top is placed with the hardened tile views.
 
 Spine
 -----
 
-The spine is 143 um high and spans the die. Each column holds its two weight
-memories upright side by side, the upper tile's near the top of the spine and
-the lower tile's near the bottom, each 84 um of the 143 um. Its two feature
-memories stand in a third upright stack of 2 x 33.6 um. With 2 um halos the
-macros take about 2 x 20.7 + 12.4 = 54 um of the 123 um, which leaves about 60
-um of standard cells after the pin-side lanes. These cells hold the column
-feeder, the reduction adder, the stream write taps and the pin-side logic of
-the memories. The stream input stage sits at the west end, the correlation
-unit, coordinate memory, register file and sequencer at the center between
-columns 1 and 2, and the last reduction stage, result FIFO and output
-registers at the east end. The tile row leaves 517 - 490 = 27 um beside the
-tiles, which the two end stages use. Every macro has a halo of at least 2 um,
-and its pin edge faces standard cells.
+The spine spans the die between the two tile rows. Each column holds its two
+weight memories upright side by side, the upper tile's near the top of the
+spine and the lower tile's near the bottom, each 84 um high. Its two feature
+memories stand in a third upright stack of 2 x 33.6 um. Each of the three
+stacks has a lane of standard cells of equal width in front of its pin edge
+(27.7 um in the stand-in placement). These cells hold the column feeder, the
+reduction adder, the stream write taps and the pin-side logic of the
+memories. The coordinate memory joins the feature stack of column 1 at the
+middle of the spine. The stream input stage belongs at the west end, the
+correlation unit, register file and sequencer at the center between columns 1
+and 2, and the last reduction stage, result buffer and output registers at the
+east end. These positions follow from the pins and the macros, and no
+placement region is set for them. Every macro has a halo of at least 2 um, and
+its pin edge faces standard cells.
 
 Pins
 ----
@@ -560,9 +727,13 @@ Pins
      - all tile signal pins
      - 255
 
-The tile places 255 pins on 115 um, one per 0.45 um, which uses a small share
-of the M3 and M5 tracks (0.036 and 0.048 um pitch). The 130 weight pins share
-the 10 um central channel on M5 and M7.
+The tile places its matrix pins on the west half of its south edge, ``clk``
+and ``rst_n`` at the middle on M5, and the other groups on the east half. Its
+255 pins on 111 um, about one per 0.44 um, use a small share of the M3 and M5
+tracks (0.036 and 0.048 um pitch). The top places its west and east pins on
+M4 and its north and south pins on M7. The 130 weight pins are spread over 40
+um of the south edge, centered on the central channel, and the register port
+takes 18 um of the north edge beside ``clk`` and ``rst_n``.
 
 Power grid and IR drop
 ======================
@@ -586,21 +757,42 @@ Vt mix and leakage
 ==================
 
 Synthesis maps to RVT, so flip-flops and clock buffers are RVT, and LVT and
-SLVT are used for repair. The flow closes with setup margin at the slow corner,
-because the later move to at least 35% RVT takes slack from near-critical
-paths. After routing, a Vt recovery stage swaps cells by slack at each level
-until SLVT is at most 25% and RVT at least 35% of the standard cells, not
-counting taps, fill and decap, with timing met. The TT leakage is reported
-before and after that stage, and the top is closed on the recovered tile
-views.
+SLVT are used for repair. The flow closes with setup margin at the slow corner
+(20 ps after the clock tree), because the later move back to RVT takes slack
+from near-critical paths. After routing, a Vt recovery stage swaps LVT and
+SLVT cells back to RVT while the extracted setup slack at SS stays above 10
+ps. The mix must end with SLVT at most 25% and RVT at least 35% of the
+standard cells, not counting taps, fill and decap, with timing met. The TT
+leakage is reported before and after that stage, and the top is closed on the
+recovered tile views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile (``make kpc_tile-final``)
+     - before recovery
+     - after recovery
+   * - RVT, LVT, SLVT
+     - 91.5%, 5.4%, 3.2%
+     - 95.6%, 2.1%, 2.4%
+   * - leakage at TT
+     - 16.25 uW
+     - 13.15 uW
+   * - setup WNS at SS
+     - +14.3 ps
+     - +10.9 ps
+
+The recovery swapped 1,189 of the 2,476 LVT and SLVT cells. The top has not
+been routed yet.
 
 Verification
 ============
 
 The specification and the NumPy model come before the RTL. The self-checking
-bench drives the four interfaces and both reset pins, compares every result
-beat with vectors from the model and checks the tile where it stands in the
-top. Its runs are listed below.
+testbench drives the four interfaces and both reset pins, compares every
+result beat with vectors from the model and checks the tile where it stands in
+the top. The test inputs are generated from the model into ``tests/cases/``.
+Its runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -610,27 +802,50 @@ top. Its runs are listed below.
    * - workload
      - sustained points at full rate, ``FIGURE cycles_per_point`` and
        ``FIGURE lanes``, activity for power
-   * - stalls
-     - random stalls on every interface, single-cycle ``res_ready`` pulses
-   * - long stalls
+   * - stalls (two seeds)
+     - random gaps on both inputs and single-cycle ``res_ready`` pulses
+   * - long_stalls
      - ``res_ready`` held low for many points, nothing lost or repeated
-   * - two weight sets
-     - a second weight set loaded over the first, both compared
+   * - layers
+     - a second weight set and a shift write waiting at the ports while the
+       first layer runs, both taken at the first idle cycle and compared
    * - registers
-     - every register, dropped writes, accesses on the first idle cycle
-   * - resets
-     - each reset alone and both together at the minimum length, in traffic,
-       in every cycle of a register crossing, first access after each reset
-   * - case one_channel
-     - weights nonzero for one output channel only
-   * - case extremes
-     - coordinates, features and weights at the ends of their ranges
-   * - case sparse
-     - unused neighbor slots with zero features
-   * - case shift_max
-     - both shifts at their largest values
+     - every register, dropped writes, unlisted addresses, weight row count
+       and restart, accesses during and after a run
+   * - resets (three seeds)
+     - each reset alone and both together at the minimum length in traffic,
+       an access raised during ``rst_n``, ``rst_n`` while a point's result
+       beats drain, first access after each reset
+   * - handshake
+     - a reset at each step of one register write
+   * - cases
+     - one_channel, extremes, sparse, shift_max, requant_edges, wide_range
+   * - long_run
+     - the workload repeated past 128 points, then points held for the next
+       run
 
-The bench also asserts the 8-cycle bound from coordinate read to accumulator.
+SVA assertions check the two cycles from a tile port to its accumulator, the
+five cycles from coordinate data to every tile port, and a stable output
+buffer during a drain. They hold in every bench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - value
+     - run
+   * - cycles per point, lanes
+     - 256, 16
+     - bench run workload in ``signoff run`` with ``--only mutants``
+   * - mutants caught
+     - 28 of 30 over the design, 20 of 20 on control logic
+     - ``signoff run`` with ``--only mutants``
+   * - code coverage
+     - 533 of 533 lines, 186 of 186 branches
+     - ``signoff run`` with ``--only coverage``
+
 Separate scripts shift a pattern through every scan chain, run a short
-four-state simulation in which no control output is unknown after reset, and
-time the flat design across both levels.
+four-state simulation in which no control output is unknown after reset, time
+the flat design across both levels and measure utilization and the Vt mix of
+each level. The floorplan check holds a placed database to the orientation,
+halo, channel, utilization and pin-side rules.
