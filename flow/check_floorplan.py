@@ -27,7 +27,8 @@ TARGETS = {
         "chains": 9,
     },
 }
-UTILIZATION_TOLERANCE = 0.02
+# the same band as scripts/utilization.tcl, which holds the routed levels to the target
+UTILIZATION_TOLERANCE = 0.03
 ASPECT_RANGE = (1.8, 2.2)
 MIN_HALO_UM = 2.0
 MAX_CHANNEL_UM = 10.0
