@@ -25,3 +25,25 @@ ci-engine:
 
 ci-floorplan: ci-tile
 	openroad -python -no_splash -exit flow/check_floorplan.py build/kpc_tile/05_place.odb
+
+# whole sign-off: every level from RTL to GDS, the sign-off runs and the own checks
+.PHONY: signoff signoff-tile signoff-engine own-checks
+signoff: signoff-tile signoff-engine own-checks
+
+signoff-tile:
+	$(MAKE) kpc_tile-final kpc_tile-abstract
+	signoff run signoff/kpc_tile.toml -j 8
+
+signoff-engine: signoff-tile
+	$(MAKE) kpc_engine-final
+	signoff run signoff/kpc_engine.toml -j 8
+
+own-checks: signoff-engine
+	$(MAKE) check-xprop
+	$(MAKE) check-scan LEVEL=kpc_tile
+	$(MAKE) check-scan LEVEL=kpc_engine
+	$(MAKE) check-util LEVEL=kpc_tile
+	$(MAKE) check-util LEVEL=kpc_engine
+	$(MAKE) check-vt LEVEL=kpc_tile
+	$(MAKE) check-vt LEVEL=kpc_engine
+	$(MAKE) -j4 check-flat

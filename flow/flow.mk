@@ -8,6 +8,9 @@ DESIGN_FILES := python3 flow/common/design_files.py
 FLOW_SHARED := flow/common/asap7.tcl flow/common/session.tcl flow/common/checks.tcl
 FLOW_INPUTS_floorplan := flow/common/scan_replace.tcl
 FLOW_INPUTS_place := flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/image.py
+FLOW_INPUTS_cts := flow/common/corners.tcl
+FLOW_INPUTS_route := flow/common/corners.tcl
+FLOW_INPUTS_final := flow/common/corners.tcl flow/common/vt_recover.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -66,16 +69,20 @@ $$(eval $$(call flow_stage,$(1),02,floorplan,build/$(1)/01_synth.v,build/$(1)/st
 $$(eval $$(call flow_stage,$(1),03,pins,build/$(1)/02_floorplan.odb,build/$(1)/stamps/02_floorplan))
 $$(eval $$(call flow_stage,$(1),04,pdn,build/$(1)/03_pins.odb,build/$(1)/stamps/03_pins))
 $$(eval $$(call flow_stage,$(1),05,place,build/$(1)/04_pdn.odb,build/$(1)/stamps/04_pdn))
+$$(eval $$(call flow_stage,$(1),06,cts,build/$(1)/05_place.odb,build/$(1)/stamps/05_place))
+$$(eval $$(call flow_stage,$(1),07,route,build/$(1)/06_cts.odb,build/$(1)/stamps/06_cts))
+$$(eval $$(call flow_stage,$(1),08,final,build/$(1)/07_route.odb,build/$(1)/stamps/07_route))
 
-# hand-off views of the latest placed database, one corner a session
-$(1)-abstract: build/$(1)/05_place.odb
+# hand-off views of the final layout, one corner a session
+$(1)-abstract: build/$(1)/08_final.odb
 	$$(call openroad_stage,$(1),abstract_lef,flow/common/abstract.tcl,lef)
 	$$(call openroad_stage,$(1),abstract_SS,flow/common/abstract.tcl,SS)
 	$$(call openroad_stage,$(1),abstract_TT,flow/common/abstract.tcl,TT)
 	$$(call openroad_stage,$(1),abstract_FF,flow/common/abstract.tcl,FF)
 
 $(1)-clean:
-	rm -rf build/$(1)/stamps build/$(1)/logs build/$(1)/reports build/$(1)/*.odb build/$(1)/*.v build/$(1)/abstract
+	rm -rf build/$(1)/stamps build/$(1)/logs build/$(1)/reports build/$(1)/*.odb build/$(1)/*.v build/$(1)/abstract \
+	  build/$(1)/*.def build/$(1)/*.spef build/$(1)/*.gds build/$(1)/klayout.lyt
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))

@@ -20,6 +20,7 @@ set core_aspect 0.5
 set core_margin 1.08
 set macro_lefs {}
 set macro_libs {}
+set macro_gds {}
 
 # routing layers
 set min_routing_layer M2
@@ -27,3 +28,25 @@ set max_routing_layer M6
 
 # placement
 set place_density 0.80
+
+# clock tree
+set min_clock_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+
+# repair after the tree
+# Setup keeps 20 ps for the move back to RVT and for the step from estimated to extracted wires. Hold keeps 10 ps,
+# because paths inside a tile time up to 6 ps worse in the whole engine than alone.
+set setup_margin 20
+set hold_margin 10
+
+# routing and later stages
+set stage_threads 6
+set route_adjustment 0.25
+# Fill comes in every flavor, because each gap takes the implant of the cells beside it.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Vt recovery
+# Cells move back to RVT while extracted setup slack at the slow corner stays above this margin.
+set recover_margin 10

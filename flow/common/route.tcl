@@ -1,0 +1,51 @@
+source flow/common/session.tcl
+source flow/common/corners.tcl
+set_thread_count $stage_threads
+set ::clock_tree_built 1
+open_corners 06_cts {SS FF}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+# global route
+global_route -congestion_report_file $out_dir/reports/07_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners 07_global
+
+# repair with global-route parasitics
+repair_design
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/07_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners 07_repair
+
+# antennas
+# The diode search runs only on a hit, since this kit's LEF gives no antenna rules and no diode cell.
+if {[check_antennas -report_file $out_dir/reports/07_global_antennas.txt]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
+
+# detailed route
+detailed_route -output_drc $out_dir/reports/07_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $out_dir/reports/07_route_antennas.txt
+if {![design_is_routed -verbose]} {
+  utl::error FLW 90 "nets are left unrouted"
+}
+set channel [open $out_dir/reports/07_route_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
+utl::info FLW 91 "07_route: $markers router markers"
+
+global_connect
+check_supply_connections
+save_stage 07_route
+
+# extracted parasitics
+# Extraction drops the router's patches from the database in memory, so it runs only after the database is written.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/07_route.spef
+read_routed_parasitics 07_route {SS FF}
+report_corners 07_route
