@@ -53,3 +53,35 @@ set max_routing_layer M7
 
 # placement
 set place_density 0.60
+
+# clock tree
+set min_clock_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+# Mean clock arrival at the tile's registers from its clk pin, at SS on the tile's final layout with extracted wires.
+set tile_clock_insertion 247.6
+
+# repair after the tree
+# Setup keeps 20 ps for the move back to RVT and for the step from estimated to extracted wires.
+set setup_margin 20
+set hold_margin 10
+
+# routing and later stages
+# Signals stay on M2 to M7, under the M8 and M9 supply mesh.
+set stage_threads 8
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Vt recovery
+set recover_margin 10
+
+# GDS
+# The tiles are streamed from their own final GDS. The kit ships no layout for either SRAM, so their cells stay
+# empty in the stream.
+if {[info exists ::env(TILE_GDS)]} {
+  set macro_gds [list $::env(TILE_GDS)]
+} else {
+  set macro_gds [list build/kpc_tile/08_final.gds]
+}
+set ::env(GDS_ALLOW_EMPTY) {fake.*}

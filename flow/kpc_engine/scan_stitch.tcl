@@ -191,7 +191,11 @@ proc stitch {chain before tile after} {
     set tile_input [$tile findITerm scan_in]
     detach $tile_input
     $tile_input connect $previous
-    set previous [output_net [$tile findITerm scan_out] "scan_chain_$chain"]
+    # The tile's output leaves the net of the port it drove, because that net keeps the port's name and the netlist
+    # would show the port with two drivers.
+    set tile_output [$tile findITerm scan_out]
+    detach $tile_output
+    set previous [output_net $tile_output "scan_chain_$chain"]
   }
   foreach inst $after {
     set previous [thread $inst $previous]

@@ -839,9 +839,11 @@ module kpc_engine (
 
   // aggregation words reach every tile five cycles after their coordinate
   // data, which follow the coordinate read by one cycle
+  // The check also rests while the reset pin is low, because before the
+  // first reset reaches the logic its history holds the power-up state.
   for (genvar column = 0; column < 4; column++) begin : latency_check
     coordinate_to_tile : assert property (
-      @(posedge clk) disable iff (!logic_rst_n)
+      @(posedge clk) disable iff (!logic_rst_n || !rst_n)
       column_agg_valid[column] == ($past(coord_read_enable, 6) && $past(logic_rst_n, 5) && $past(logic_rst_n, 4)
         && $past(logic_rst_n, 3) && $past(logic_rst_n, 2) && $past(logic_rst_n, 1))
     );

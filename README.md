@@ -1,0 +1,105 @@
+# Aucuba-KPC: kernel-point convolution engine
+
+Aucuba-KPC is one kernel-point convolution engine of a lidar NPU, hardened on
+ASAP7 at a 937.5 ps core clock. For each center point it weights 32 neighbors
+against 15 kernel points by their exact squared distance and a 64-entry falloff
+table, aggregates 64 INT8 channels, requantizes them, multiplies them by a
+per-layer weight set and returns 32 INT32 channels, one point every 256 cycles.
+The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
+(8 input channels and 16 matrix lanes each) and 17 SRAM macros. The tile is
+signed off (SIGNOFF PASS); the engine as a whole is not, because the top level
+has not yet got through its clock tree.
+
+![placed top level](doc/images/kpc_engine_place.png)
+
+The picture shows the top after placement (`make kpc_engine-place`): tiles in
+two rows of four, the SRAM macros upright in the spine, the register port
+(orange) and correlation unit (green) in the centre and the result buffer (red)
+at the east end. `doc/images/kpc_tile_place.png` shows the placed tile.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clock | 937.5 ps at SS, 5% OCV, 28 ps setup uncertainty | tile routed and extracted: setup +10.9 ps at SS, hold +3.8 ps at FF; top placed: +1.0 ps at SS, hold not met after its clock tree | tile: `signoff run signoff/kpc_tile.toml` (runs/003-tile-signoff-pass.rst); top: `make kpc_engine-place`, `make kpc_engine-cts` (runs/002-engine-clock-tree.rst) |
+| throughput | one point in 256 cycles | 256 cycles per point, 16 lanes | bench run `test=workload` |
+| lanes | 12 to 16 | 16 | first tile synthesis |
+| tile size | about 27,000 cells | 26,093 synthesized, 29,020 placed | `make kpc_tile-synth`, `make kpc_tile-final` |
+| top's own logic | about 17,000 cells | 22,996 synthesized, 41,868 placed | `make kpc_engine-synth`, `make kpc_engine-place` |
+| whole engine | about 233,000 placed cells and 17 macros | 274,028 placed cells (8 x 29,020 + 41,868) and 17 macros | as above |
+| tile utilization | 58% | 60.2% placed, 63.9% routed (open) | flow/check_floorplan.py, `make check-util LEVEL=kpc_tile` |
+| top utilization | 52% with macros and tile footprints | 52.6%, core 512.1 x 256.2 um | flow/check_floorplan.py on the placed top |
+| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.23% | tile sign-off run |
+| Vt mix after route | SLVT at most 25%, RVT at least 35% | tile 95.6% RVT, 2.4% SLVT | tile sign-off run, `make check-vt` |
+| TT leakage | before and after recovery | tile 16.25 uW before, 13.15 uW after | build/kpc_tile/logs/08_final.log |
+| DRC and LVS | clean | tile: 0 DRC markers beyond stock, LVS clean | tile sign-off run |
+| sign-off | SIGNOFF PASS at every level | tile PASS; top not run (no routed top) | runs/003-tile-signoff-pass.rst |
+| own checks | scan shift, four-state reset, flat timing | tile scan 1 of 1 chain, 3,301 flip-flops; no unknown control output after reset; flat timing not run (no routed top) | `make check-scan`, `check-xprop` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
+| coverage | 90% of lines and branches | 100% of 533 lines and 186 branches | `signoff run --only coverage` |
+
+Figures that rest on the SRAM macros use the kit's typical-only views with a
+10% derate and are estimates.
+
+## Status
+
+Closed:
+- The specification (doc/), the bit-exact model, the full RTL at mission size
+  and the self-checking testbench, which passes all twelve runs. Mutants and
+  coverage run in CI.
+- The tile from RTL to GDS through the project's own flow, with a whole
+  sign-off run that gives SIGNOFF PASS (runs/003-tile-signoff-pass.rst).
+  That run was made on the routed database of the commit before the last
+  RTL change, which touched only an assertion that synthesis ignores.
+- The top through placement on the routed tile's views, within the clock.
+
+Open (each with its figure in signoff/pending):
+- The top's clock tree: hold at SS is not met after repair, because the
+  clock-gate branches spread by up to 318 ps and the tiles are not yet
+  balanced to their 247.6 ps insertion delay (runs/002-engine-clock-tree.rst).
+  Routing, GDS, the top's whole sign-off run and flat timing follow it.
+- The tile's utilization after routing, 63.9% against 58%: the core is sized
+  at 58% of the synthesized area, and the tree and hold buffers add the rest.
+- The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
+  and any value other than 16 stops elaboration.
+- Two mutants survive that no legal input can reach: a feature memory's
+  inverted write clock (the data land half a cycle later, hundreds of cycles
+  before any read) and a column capture flag that only a reset shorter than
+  the specified minimum would expose.
+
+## Tools
+
+The `signoff` command (1.6 or later) is required: it is the project's
+sign-off, configured in signoff/ for each level, and only a SIGNOFF PASS counts
+as signed off. The flow also needs Yosys with read_slang, OpenROAD and
+OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
+OpenROAD flow's ASAP7 platform at `$FLOW_HOME/platforms/asap7`, used in place.
+
+## Use
+
+The test command is `make ci` (run by `.ci/run`).
+
+| command | what it does |
+|---|---|
+| `make ci` | model self-check; `signoff run --only lock,design,bench,coverage,mutants`; the tile through placement; `signoff run --early` on the placed tile and the synthesized top; the floorplan and scan check |
+| `make LEVEL-STAGE` | a level (`kpc_tile`, `kpc_engine`) up to a stage (`synth`, `floorplan`, `pins`, `pdn`, `place`, `cts`, `route`, `final`), one database a stage in build/LEVEL/ |
+| `make kpc_tile-abstract` | the tile's LEF and Liberty (SS, TT, FF, one corner a session) for the top |
+| `make check-scan`, `check-xprop`, `check-flat`, `check-util`, `check-vt` | the project's own checks in scripts/ |
+
+A stage reruns when the content of its inputs changes, not their dates.
+build/ may be a link to a cache folder.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog: common wrappers, register port, tile, top |
+| macros/ | behavioural models of the two SRAM macros |
+| tb/, tests/ | the testbench, the model's vectors (tests/cases), the own checks' benches |
+| model/ | the bit-exact NumPy model and the vector generator |
+| constraints/ | SDC by level and mode |
+| flow/ | Yosys and OpenROAD scripts, one a stage, driven by flow/flow.mk |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configurations, the locked limits, the pending list |
+| doc/ | specification, interface, integration notes, design review |
+| runs/ | the run table and the records of runs that decided something |
