@@ -139,8 +139,9 @@ cycles of the restart may take its row from either count, so a restart is
 written only while no load is in progress.
 
 ``wgt_ready`` is 1 only while the engine is idle (``STATUS.BUSY`` is 0) and out
-of reset. It falls within two cycles of a run's start and rises in the cycle
-after ``BUSY`` clears. A beat accepted before
+of reset. It falls in the cycle after the ``START`` access is performed and
+rises in the cycle after ``BUSY`` clears. A load is exactly 1,920 beats, and
+a run can start only between loads (see Runs). A beat accepted before
 that is written before the run reads its first weight row. Weight memories are
 not cleared by reset.
 
@@ -260,8 +261,18 @@ follows the ``START`` access. The results of the run may still be waiting on
 
 While ``BUSY`` is 1, writes to ``CONTROL``, ``POINT_COUNT``, ``CORR_SHIFT``,
 ``REQ_SHIFT``, ``KPOINT_*`` and ``TABLE`` are dropped and set
-``WRITE_DROPPED``. Reads are always allowed. A write of 1 to
+``WRITE_DROPPED``. A second ``START`` and a new point count therefore never
+reach a run in progress, and the run ends after the count latched at its
+start. Reads are always allowed. A write of 1 to
 ``STATUS.WRITE_DROPPED`` clears it at any time.
+
+A ``CONTROL`` write with ``START`` set is also dropped, and sets
+``WRITE_DROPPED``, while a weight load is in progress. That is the case when
+``WEIGHT_ROW`` is not 0 in the cycle in which the access is performed, or a
+beat is transferred in that cycle or the one before it. ``WEIGHT_RESTART`` in
+the same write is dropped with it. ``wgt_ready`` is 0 in the cycle after such
+an access, whether it was dropped or not, so no beat can slip in between the
+check and the run.
 
 Resets
 ======

@@ -293,6 +293,8 @@ def check_database(path):
     settings = flow_settings(level)
     report.check(abs(float(settings.get("core_utilization", "nan")) - targets["utilization"]) < 1e-6,
                  f"flow setting core_utilization {settings.get('core_utilization')}")
+    growth = float(settings.get("core_growth", "1.0"))
+    report.check(1.0 <= growth <= 1.15, f"flow setting core_growth {growth}, allowance from 1.0 to 1.15")
     report.check(settings.get("core_aspect") == "0.5", f"flow setting core_aspect {settings.get('core_aspect')}")
     report.check(settings.get("max_routing_layer") == targets["max_layer"],
                  f"flow setting max_routing_layer {settings.get('max_routing_layer')}, limit {targets['max_layer']}")

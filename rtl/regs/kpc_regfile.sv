@@ -11,11 +11,13 @@ module kpc_regfile (
   input  logic         busy,
   input  logic [15:0]  points_done,
   input  logic [10:0]  weight_row,
+  input  logic         weight_idle,
   output logic [719:0] kernel_points,
   output logic [511:0] table_entries,
   output logic [5:0]   corr_shift,
   output logic [4:0]   req_shift,
   output logic [15:0]  point_count,
+  output logic         start_request,
   output logic         start,
   output logic         weight_restart
 );
@@ -176,17 +178,22 @@ module kpc_regfile (
   end
 
   // write qualification
+  // A start while weights are still arriving would run on a mix of two weight sets, so that whole CONTROL write is
+  // dropped. The weight loader stops beats from the next cycle on, so every beat that counts is already seen here.
   logic write_strobe;
+  logic start_blocked;
   logic write_allowed;
   logic write_dropped;
 
   assign write_strobe = perform & held_write;
+  assign start_request = write_strobe & select_control & held_wdata[0];
+  assign start_blocked = select_control & held_wdata[0] & ~weight_idle;
   assign write_allowed = write_strobe & ~busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       write_dropped <= 1'b0;
-    else if (write_strobe & busy & select_guarded)
+    else if (write_strobe & ((busy & select_guarded) | start_blocked))
       write_dropped <= 1'b1;
     else if (write_strobe & select_status & held_wdata[1])
       write_dropped <= 1'b0;
@@ -197,14 +204,14 @@ module kpc_regfile (
     if (!rst_n)
       start <= 1'b0;
     else
-      start <= write_allowed & select_control & held_wdata[0];
+      start <= write_allowed & select_control & held_wdata[0] & ~start_blocked;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       weight_restart <= 1'b0;
     else
-      weight_restart <= write_allowed & select_control & held_wdata[1];
+      weight_restart <= write_allowed & select_control & held_wdata[1] & ~start_blocked;
   end
 
   // run settings

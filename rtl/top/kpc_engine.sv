@@ -56,6 +56,8 @@ module kpc_engine (
   logic [15:0]  point_count;
   logic         start;
   logic         weight_restart;
+  logic         start_request;
+  logic         weight_idle;
 
   kpc_cfg_port u_cfg_port (
     .cfg_clk        (cfg_clk),
@@ -88,11 +90,13 @@ module kpc_engine (
     .busy           (busy),
     .points_done    (points_done),
     .weight_row     (weight_row),
+    .weight_idle    (weight_idle),
     .kernel_points  (kernel_points),
     .table_entries  (table_entries),
     .corr_shift     (corr_shift),
     .req_shift      (req_shift),
     .point_count    (point_count),
+    .start_request  (start_request),
     .start          (start),
     .weight_restart (weight_restart)
   );
@@ -140,9 +144,11 @@ module kpc_engine (
     .wgt_ready      (wgt_ready),
     .wgt_data       (wgt_data),
     .busy           (busy),
+    .start_request  (start_request),
     .start          (start),
     .weight_restart (weight_restart),
     .weight_row     (weight_row),
+    .weight_idle    (weight_idle),
     .write_valid    (weight_write_valid),
     .write_tile     (weight_write_tile),
     .write_row      (weight_write_row),

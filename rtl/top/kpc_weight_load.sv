@@ -9,9 +9,11 @@ module kpc_weight_load (
   input  logic [127:0] wgt_data,
 
   input  logic         busy,
+  input  logic         start_request,
   input  logic         start,
   input  logic         weight_restart,
   output logic [10:0]  weight_row,
+  output logic         weight_idle,
 
   output logic         write_valid,
   output logic [2:0]   write_tile,
@@ -20,13 +22,13 @@ module kpc_weight_load (
 );
 
   // ready
-  // Low from the cycle after a start, so every beat accepted before it is
-  // written long before the run reads its first row.
+  // Low from the cycle after a start is requested, so that the register file sees every beat of a load before it
+  // lets the run start, and every beat accepted is written long before the run reads its first row.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       wgt_ready <= 1'b0;
     end else begin
-      wgt_ready <= !(busy | start);
+      wgt_ready <= !(busy | start | start_request);
     end
   end
 
@@ -75,6 +77,9 @@ module kpc_weight_load (
       end
     end
   end
+
+  // load state
+  assign weight_idle = (weight_row == 11'd0) & ~pin_valid & ~(wgt_valid & wgt_ready);
 
   assign write_valid = pin_valid;
   assign write_tile = tile;
