@@ -1,6 +1,9 @@
 FLOW_LEVELS := kpc_tile kpc_engine
 kpc_engine_json := design.json
 kpc_engine_sdc := constraints/kpc_engine.func.sdc
+# the top's stages follow the content of the tile's views
+kpc_engine_views := $(foreach view,kpc_tile.lef kpc_tile_SS.lib kpc_tile_TT.lib kpc_tile_FF.lib,\
+  $(or $(TILE_VIEWS),build/kpc_tile/abstract)/$(view))
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -47,3 +50,9 @@ own-checks: signoff-engine
 	$(MAKE) check-vt LEVEL=kpc_tile
 	$(MAKE) check-vt LEVEL=kpc_engine
 	$(MAKE) -j4 check-flat
+
+# the tile's supply feed points, from the top's grid over the first tile
+.PHONY: tile-feeds
+tile-feeds: build/kpc_engine/04_pdn.odb
+	openroad -python -no_splash -exit flow/kpc_engine/tile_feeds.py build/kpc_engine/04_pdn.odb u_tile0 \
+	  signoff/kpc_tile.feeds.toml

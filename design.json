@@ -42,12 +42,12 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=long_stalls +seed=3",
-      "+test=layers",
-      "+test=registers +seed=4",
+      "+test=layers,start_during_load,last_beat_sweep,weight_order",
+      "+test=registers,busy_writes,back_to_back +seed=4",
       "+test=resets +seed=5",
       "+test=resets +seed=6",
       "+test=resets +seed=7",
-      "+test=handshake +seed=8",
+      "+test=handshake,cfg_reset_sweep,core_reset_sweep +seed=8",
       "+test=cases",
       "+test=long_run"
     ]

@@ -321,10 +321,13 @@ Register port around resets:
 * ``cfg_rst_n`` during an access ends it without an acknowledge. The access
   is either performed completely or not at all.
 * ``rst_n`` during an access (one whose acknowledge comes after ``rst_n``
-  falls) delays it. The access is performed after the
-  ``clk`` domain leaves reset, on the reset register values. If the ``clk``
-  side had already performed it, it may be performed a second time. A read
-  then returns the second value.
+  falls) delays it, unless the ``clk`` side had already performed it and its
+  completion has already reached the ``cfg_clk`` side. Such an access is
+  acknowledged with the result of that performance, which can happen up to
+  the end of the 31-cycle pause below. Otherwise the access is performed
+  after the ``clk`` domain leaves reset, on the reset register values, and a
+  read returns that second value. An access that the ``clk`` side had already
+  performed can so be performed twice.
 * When both resets meet an access, the access may or may not take effect.
 * No access is performed while the ``clk`` domain is in reset, nor in the
   first 31 cycles of ``clk`` after it leaves reset. The pause lets the

@@ -792,7 +792,8 @@ The specification and the NumPy model come before the RTL. The self-checking
 testbench drives the four interfaces and both reset pins, compares every
 result beat with vectors from the model and checks the tile where it stands in
 the top. The test inputs are generated from the model into ``tests/cases/``.
-Its runs are listed below.
+A run may chain several tests in one simulation (``+test=layers,weight_order``),
+because the sign-off tool takes at most 12 runs. The tests are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -818,6 +819,27 @@ Its runs are listed below.
        beats drain, first access after each reset
    * - handshake
      - a reset at each step of one register write
+   * - start_during_load
+     - ``START``, alone and with ``WEIGHT_RESTART``, after 1,000 of 1,920
+       beats: dropped and flagged, no run, the finished load then runs
+   * - last_beat_sweep
+     - the last weight beat at seven offsets around the ``START`` access:
+       either the start is dropped or the run uses the complete set
+   * - weight_order
+     - one load, then two loads back to back with no register access,
+       ``WEIGHT_ROW`` read throughout, each run matched to the last set
+   * - busy_writes
+     - ``POINT_COUNT`` and ``START`` written during a run are dropped and
+       flagged, and the run ends after its own count
+   * - back_to_back
+     - accesses with ``cfg_req`` held through the acknowledge, and with it
+       low for 1 to 4 cycles, each performed exactly once
+   * - cfg_reset_sweep
+     - ``cfg_rst_n`` at its minimum length from each ``cfg_clk`` cycle of a
+       write, at 10 and 13 ns, every register read back after each step
+   * - core_reset_sweep
+     - ``rst_n`` at its minimum length from each ``clk`` cycle of a read of
+       ``ID``, a read and a write of ``KPOINT_XY[5]``, at 10 and 13 ns
    * - cases
      - one_channel, extremes, sparse, shift_max, requant_edges, wide_range
    * - long_run

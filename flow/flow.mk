@@ -36,8 +36,8 @@ $(1)_$(3)_script := $$(firstword $$(wildcard flow/$(1)/$(3).tcl) flow/common/$(3
 .PHONY: $(1)-$(3)
 $(1)-$(3): build/$(1)/$(2)_$(3).odb
 
-build/$(1)/stamps/$(2)_$(3): $(4) FORCE
-	@$(STAMP) $$@ $$($(1)_$(3)_script) $$(wildcard flow/$(1)/*.tcl) $(FLOW_SHARED) $(FLOW_INPUTS_$(3)) $$($(1)_config) $$($(1)_sdc) $(5)
+build/$(1)/stamps/$(2)_$(3): $(4) $$($(1)_views) FORCE
+	@$(STAMP) $$@ $$($(1)_$(3)_script) $$(wildcard flow/$(1)/*.tcl) $(FLOW_SHARED) $(FLOW_INPUTS_$(3)) $$($(1)_config) $$($(1)_sdc) $$($(1)_views) $(5)
 
 build/$(1)/$(2)_$(3).odb: build/$(1)/stamps/$(2)_$(3)
 	$$(call openroad_stage,$(1),$(2)_$(3),$$($(1)_$(3)_script))
@@ -74,7 +74,13 @@ $$(eval $$(call flow_stage,$(1),07,route,build/$(1)/06_cts.odb,build/$(1)/stamps
 $$(eval $$(call flow_stage,$(1),08,final,build/$(1)/07_route.odb,build/$(1)/stamps/07_route))
 
 # hand-off views of the final layout, one corner a session
-$(1)-abstract: build/$(1)/08_final.odb
+$(1)-abstract: build/$(1)/abstract/$(1).lef
+
+build/$(1)/stamps/abstract: build/$(1)/08_final.odb FORCE
+	@$(STAMP) $$@ flow/common/abstract.tcl $(FLOW_SHARED) $$($(1)_config) $$($(1)_sdc) build/$(1)/stamps/08_final
+
+build/$(1)/abstract/$(1).lef $(foreach corner,SS TT FF,build/$(1)/abstract/$(1)_$(corner).lib) &: build/$(1)/stamps/abstract
+	@mkdir -p build/$(1)/abstract
 	$$(call openroad_stage,$(1),abstract_lef,flow/common/abstract.tcl,lef)
 	$$(call openroad_stage,$(1),abstract_SS,flow/common/abstract.tcl,SS)
 	$$(call openroad_stage,$(1),abstract_TT,flow/common/abstract.tcl,TT)

@@ -34,7 +34,6 @@ module kpc_engine_tb;
   localparam int CFG_LATENCY = 12;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int CFG_RESET_CYCLES = 3;
-  localparam real CFG_PERIOD_NS = 10.0;
   localparam real CFG_DRIVE_NS = 1.0;
 
   // design ports
@@ -92,6 +91,10 @@ module kpc_engine_tb;
   int seed;
   real clk_period_ns;
   real cfg_phase_ns;
+  real cfg_period_ns;
+  real cfg_period_next;
+  real cfg_origin_ns;
+  int cfg_edges;
   real watchdog_ns;
   logic [31:0] main_random;
   int errors;
@@ -102,6 +105,7 @@ module kpc_engine_tb;
   int case_points;
   logic [31:0] case_count [0:0];
   logic [47:0] case_regs [0:REGISTER_WRITES-1];
+  logic [47:0] written_regs [0:REGISTER_WRITES-1];
   logic [127:0] case_weights [0:WEIGHT_BEATS-1];
   logic [127:0] case_stream [0:POINT_BEATS*MAX_POINTS-1];
   logic [255:0] case_results [0:RESULT_BEATS*MAX_POINTS-1];
@@ -116,6 +120,7 @@ module kpc_engine_tb;
   logic [127:0] wgt_queue [$];
   int wgt_gap_percent;
   logic wgt_reload;
+  int wgt_transfers;
   logic [31:0] wgt_random;
 
   int res_mode;
@@ -214,14 +219,29 @@ module kpc_engine_tb;
     end
   endtask
 
+  // a new period takes effect at a rising edge, which becomes the origin of the edge grid
   task automatic drive_cfg_clk();
     #(cfg_phase_ns);
+    cfg_origin_ns = $realtime;
     forever begin
+      if (cfg_period_next != cfg_period_ns) begin
+        cfg_period_ns = cfg_period_next;
+        cfg_origin_ns = $realtime;
+      end
+      cfg_edges = cfg_edges + 1;
       cfg_clk = 1'b1;
-      #(CFG_PERIOD_NS / 2.0);
+      #(cfg_period_ns / 2.0);
       cfg_clk = 1'b0;
-      #(CFG_PERIOD_NS / 2.0);
+      #(cfg_period_ns / 2.0);
     end
+  endtask
+
+  task automatic set_cfg_period(input real period);
+    cfg_period_next = period;
+    while (cfg_period_ns != period) begin
+      @(posedge cfg_clk);
+    end
+    @(posedge cfg_clk);
   endtask
 
   task automatic watchdog();
@@ -242,7 +262,7 @@ module kpc_engine_tb;
 
   function automatic logic clear_of_edges(input real t);
     return grid_distance(t, clk_period_ns / 2.0, clk_period_ns) > 0.05 &&
-           grid_distance(t, cfg_phase_ns, CFG_PERIOD_NS) > 0.05;
+           grid_distance(t, cfg_origin_ns, cfg_period_ns) > 0.05;
   endfunction
 
   task automatic wait_clear_time(input real length_ns);
@@ -382,6 +402,9 @@ module kpc_engine_tb;
 
   // weight source
   always @(posedge clk) begin : wgt_source
+    if (wgt_valid && wgt_ready) begin
+      wgt_transfers = wgt_transfers + 1;
+    end
     if (wgt_reload || !wgt_valid || wgt_ready) begin
       wgt_random = next_random(wgt_random);
       if (wgt_queue.size() > 0 && (wgt_reload || int'(wgt_random % 100) >= wgt_gap_percent)) begin
@@ -500,6 +523,7 @@ module kpc_engine_tb;
   int cfg_fall_edges;
   int cfg_rise_edges;
   logic cfg_last_ack;
+  int cfg_acks;
   logic cfg_rdata_held;
   logic [31:0] cfg_rdata_value;
 
@@ -538,6 +562,7 @@ module kpc_engine_tb;
       report_error($sformatf("cfg_rdata is %h in the cfg_rst_n window", cfg_rdata));
     end
     if (cfg_ack) begin
+      cfg_acks = cfg_acks + 1;
       cfg_rdata_held = 1'b1;
       cfg_rdata_value = cfg_rdata;
     end
@@ -690,6 +715,7 @@ module kpc_engine_tb;
     for (int i = 0; i < REGISTER_WRITES; i++) begin
       cfg_write(case_regs[i][47:32], case_regs[i][31:0]);
     end
+    written_regs = case_regs;
   endtask
 
   task automatic wait_weights();
@@ -936,9 +962,9 @@ module kpc_engine_tb;
       cfg_hold_across_reset = random_range(0, 1) == 1;
       wait (cfg_waiting || traffic_done);
       repeat (random_range(0, 6)) @(posedge cfg_clk);
-      wait_clear_time(CFG_RESET_CYCLES * CFG_PERIOD_NS);
+      wait_clear_time(CFG_RESET_CYCLES * cfg_period_ns);
       cfg_fall();
-      #(CFG_RESET_CYCLES * CFG_PERIOD_NS);
+      #(CFG_RESET_CYCLES * cfg_period_ns);
       cfg_rise();
       wait (traffic_done);
       cfg_hold_across_reset = 1'b0;
@@ -952,12 +978,12 @@ module kpc_engine_tb;
     if (kind == 2) begin
       disable traffic;
       settle_master();
-      wait_clear_time(CFG_RESET_CYCLES * CFG_PERIOD_NS);
+      wait_clear_time(CFG_RESET_CYCLES * cfg_period_ns);
       core_fall();
       cfg_fall();
       cfg_req = 1'b0;
       cfg_waiting = 1'b0;
-      #(CFG_RESET_CYCLES * CFG_PERIOD_NS);
+      #(CFG_RESET_CYCLES * cfg_period_ns);
       cfg_rise();
       core_rise(1'b1);
       cfg_check(ADDR_POINT_COUNT, 32'h0);
@@ -978,7 +1004,7 @@ module kpc_engine_tb;
       repeat (6) @(posedge clk);
       count = 32'(random_range(1, 65535));
       cfg_raise(1'b1, ADDR_POINT_COUNT, count);
-      rise = $realtime + 2.0 * CFG_PERIOD_NS + real'(random_range(0, 5000)) / 1000.0;
+      rise = $realtime + 2.0 * cfg_period_ns + real'(random_range(0, 5000)) / 1000.0;
       while (!clear_of_edges(rise)) begin
         rise = rise + 0.037;
       end
@@ -1055,7 +1081,7 @@ module kpc_engine_tb;
     if (kind == 1) begin
       offset = real'(step * 3) * clk_period_ns;
     end else begin
-      offset = real'(step) * CFG_PERIOD_NS / 2.0;
+      offset = real'(step) * cfg_period_ns / 2.0;
     end
     offset = offset + real'(random_range(0, 900)) / 1000.0;
     fall = $realtime + offset;
@@ -1068,12 +1094,12 @@ module kpc_engine_tb;
           #(CORE_RESET_CYCLES * clk_period_ns);
           core_quiet_rise();
         end else begin
-          wait_clear_time(CFG_RESET_CYCLES * CFG_PERIOD_NS);
+          wait_clear_time(CFG_RESET_CYCLES * cfg_period_ns);
           if (kind == 2) begin
             core_fall();
           end
           cfg_fall();
-          #(CFG_RESET_CYCLES * CFG_PERIOD_NS);
+          #(CFG_RESET_CYCLES * cfg_period_ns);
           cfg_rise();
           if (kind == 2) begin
             core_quiet_rise();
@@ -1429,11 +1455,650 @@ module kpc_engine_tb;
     check_idle(LONG_RUN_EXTRA);
   endtask
 
+  // register shadow and outcome counts for the reset sweeps
+  logic [31:0] shadow [0:RW_REGISTERS-1];
+  int sweep_counts [0:3];
+  real sweep_latest;
+
+  task automatic write_all_registers();
+    for (int i = 0; i < RW_REGISTERS; i++) begin
+      shadow[i] = random_word() & register_mask(rw_address(i));
+      cfg_write(rw_address(i), shadow[i]);
+    end
+  endtask
+
+  task automatic check_all_registers(input int target, input logic [31:0] old_value, input logic [31:0] new_value,
+                                     input logic either, input string label);
+    logic [31:0] value;
+    for (int i = 0; i < RW_REGISTERS; i++) begin
+      cfg_read(rw_address(i), value);
+      if (i == target) begin
+        if (value != new_value && !(either && value == old_value)) begin
+          report_error($sformatf("%s: %s read %h, written %h over %h", label, register_name(rw_address(i)),
+                                 value, new_value, old_value));
+        end
+      end else if (value != shadow[i]) begin
+        report_error($sformatf("%s: %s read %h, expected %h", label, register_name(rw_address(i)), value, shadow[i]));
+      end
+      shadow[i] = value;
+    end
+  endtask
+
+  // longest of a few undisturbed accesses, in cycles of cfg_clk
+  task automatic access_latency(output int cycles);
+    cycles = 0;
+    for (int i = 0; i < 6; i++) begin
+      cfg_write(rw_address(i), shadow[i]);
+      if (cfg_wait_cycles > cycles) begin
+        cycles = cfg_wait_cycles;
+      end
+    end
+  endtask
+
+  function automatic real clear_time(input real t, input real length_ns);
+    real result;
+    result = t;
+    while (!clear_of_edges(result) || !clear_of_edges(result + length_ns)) begin
+      result = result + 0.037;
+    end
+    return result;
+  endfunction
+
+  // cfg_rst_n from the middle of cycle offset of one write
+  task automatic cfg_reset_step(input int offset, input int target);
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic completed;
+    real fall;
+    string label;
+
+    address = rw_address(target);
+    old_value = shadow[target];
+    new_value = old_value ^ (random_word() | 32'h1);
+    label = $sformatf("cfg_rst_n %0d cycles into a write of %s at cfg_clk %0.1f ns", offset, register_name(address),
+                      cfg_period_ns);
+    cfg_raise(1'b1, address, new_value);
+    fall = clear_time($realtime - CFG_DRIVE_NS + (real'(offset) + 0.5) * cfg_period_ns, CFG_RESET_CYCLES * cfg_period_ns);
+    fork
+      begin
+        #(fall - $realtime);
+        cfg_fall();
+        #(CFG_RESET_CYCLES * cfg_period_ns);
+        cfg_rise();
+      end
+      cfg_wait(value, completed);
+    join
+    if (completed && value != old_value) begin
+      report_error($sformatf("%s: the write returned %h over %h", label, value, old_value));
+    end
+    check_all_registers(target, old_value, new_value, !completed, label);
+    if (!completed) begin
+      sweep_counts[shadow[target] == new_value ? 1 : 0] = sweep_counts[shadow[target] == new_value ? 1 : 0] + 1;
+    end
+  endtask
+
+  task automatic test_cfg_reset_sweep();
+    int latency;
+    full_rate();
+    for (int ratio = 0; ratio < 2; ratio++) begin
+      set_cfg_period(ratio == 0 ? 10.0 : 13.0);
+      sweep_counts = '{0, 0, 0, 0};
+      write_all_registers();
+      access_latency(latency);
+      $display("cfg_rst_n sweep: cfg_clk %0.1f ns, writes take up to %0d cycles", cfg_period_ns, latency);
+      for (int offset = 0; offset <= latency + 1; offset++) begin
+        if ((offset + ratio) % 2 == 0) begin
+          cfg_reset_step(offset, 3 + 2 * ((offset + 7 * ratio) % 15));
+        end else begin
+          cfg_reset_step(offset, 33 + (5 * offset + ratio) % 16);
+        end
+      end
+      $display("cfg_rst_n sweep: %0d writes ended without an acknowledge, %0d of them not performed",
+               sweep_counts[0] + sweep_counts[1], sweep_counts[0]);
+    end
+    set_cfg_period(10.0);
+  endtask
+
+  // rst_n at clk cycle offset of one access: kind 0 reads ID, kind 1 reads a set register, kind 2 writes it
+  task automatic core_reset_step(input int kind, input int offset);
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] after;
+    logic completed;
+    logic delayed;
+    logic paused;
+    logic late;
+    real fall;
+    real ready_time;
+    string label;
+
+    address = kind == 0 ? ADDR_ID : ADDR_KPOINT + 16'd10;
+    old_value = kind == 0 ? ID_VALUE : random_word() | 32'h1;
+    new_value = (random_word() | 32'h100) & ~32'h1;
+    label = $sformatf("rst_n %0d clk cycles into a %s of %s at cfg_clk %0.1f ns", offset, kind == 2 ? "write" : "read",
+                      register_name(address), cfg_period_ns);
+    while ($realtime < core_rise_time + 40.0 * clk_period_ns) begin
+      @(posedge clk);
+    end
+    if (kind != 0) begin
+      cfg_write(address, old_value);
+    end
+    cfg_raise(kind == 2, address, new_value);
+    fall = clear_time($realtime + real'(offset) * clk_period_ns, CORE_RESET_CYCLES * clk_period_ns);
+    fork
+      begin
+        #(fall - $realtime);
+        rst_n = 1'b0;
+        reset_activity_time = $realtime;
+        #(CORE_RESET_CYCLES * clk_period_ns);
+        rst_n = 1'b1;
+        core_rise_time = $realtime;
+        reset_activity_time = $realtime;
+        do begin
+          @(posedge clk);
+        end while (!wgt_ready);
+        ready_time = $realtime - clk_period_ns;
+      end
+      cfg_wait(value, completed);
+    join
+
+    // the acknowledge rose one cfg_clk cycle before the edge that sampled it
+    delayed = cfg_ack_time - cfg_period_ns > fall;
+    paused = cfg_ack_time - cfg_period_ns > core_rise_time + 31.0 * clk_period_ns;
+
+    // a value from before the reset is sampled within the pause, which ends 31 cycles after the clk domain leaves
+    // reset and so 30 cycles after wgt_ready rises
+    late = cfg_ack_time - cfg_period_ns > ready_time + 31.0 * clk_period_ns;
+    if (kind == 0 && value != ID_VALUE) begin
+      report_error($sformatf("%s: returned %h", label, value));
+    end
+    if (kind != 0) begin
+      if (!delayed && value != old_value) begin
+        report_error($sformatf("%s: acknowledged before rst_n fell with %h, the register held %h", label, value, old_value));
+      end
+      if (delayed && value != old_value && value != 0) begin
+        report_error($sformatf("%s: returned %h, neither the value before the reset %h nor the reset value", label, value, old_value));
+      end
+      if (delayed && value == old_value && late) begin
+        report_error($sformatf("%s: returned the value from before the reset %0.3f ns after wgt_ready rose, after the pause", label,
+                               cfg_ack_time - ready_time));
+      end
+      if (delayed && value == 0 && !paused) begin
+        report_error($sformatf("%s: returned the reset value %0.3f ns after rst_n rose, within its pause", label,
+                               cfg_ack_time - core_rise_time));
+      end
+    end
+    if (kind != 0 && delayed) begin
+      sweep_counts[value == 0 ? 1 : 0] = sweep_counts[value == 0 ? 1 : 0] + 1;
+      if (value != 0 && cfg_ack_time - fall > sweep_latest) begin
+        sweep_latest = cfg_ack_time - fall;
+      end
+    end
+    if (kind == 2) begin
+      cfg_read(address, after);
+      if (delayed) begin
+        sweep_counts[after == 0 ? 2 : 3] = sweep_counts[after == 0 ? 2 : 3] + 1;
+      end
+      if (!delayed && after != 0) begin
+        report_error($sformatf("%s: acknowledged before rst_n fell, but the register read %h after the reset", label, after));
+      end
+      if (delayed && value == 0 && after != new_value) begin
+        report_error($sformatf("%s: performed on the reset values, but the register read %h, written %h", label, after, new_value));
+      end
+      if (delayed && after != 0 && after != new_value) begin
+        report_error($sformatf("%s: the register read %h, written %h", label, after, new_value));
+      end
+    end
+  endtask
+
+  task automatic test_core_reset_sweep();
+    int latency;
+    int last;
+    full_rate();
+    for (int ratio = 0; ratio < 2; ratio++) begin
+      set_cfg_period(ratio == 0 ? 10.0 : 13.0);
+      sweep_counts = '{0, 0, 0, 0};
+      sweep_latest = 0.0;
+      write_all_registers();
+      access_latency(latency);
+      last = int'(real'(latency) * cfg_period_ns / clk_period_ns) + 4;
+      $display("rst_n sweep: cfg_clk %0.1f ns, accesses take up to %0d cycles, offsets 0 to %0d", cfg_period_ns, latency, last);
+      for (int offset = 0; offset <= last; offset++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          core_reset_step(kind, offset);
+        end
+      end
+      $display("rst_n sweep: delayed accesses returned the earlier value %0d times (up to %0.1f ns after rst_n fell)",
+               sweep_counts[0], sweep_latest);
+      $display("rst_n sweep: delayed accesses returned the reset value %0d times, delayed writes left 0 %0d times and the new value %0d times",
+               sweep_counts[1], sweep_counts[2], sweep_counts[3]);
+    end
+    set_cfg_period(10.0);
+    run_case("basic");
+  endtask
+
+  // a dropped POINT_COUNT and START during a run, with points queued that a second run would take
+  task automatic test_busy_writes();
+    int transfers;
+    full_rate();
+    load_case("basic");
+    push_stream();
+    push_stream();
+    push_weights(WEIGHT_BEATS);
+    write_registers();
+    wait_weights();
+    cfg_write(ADDR_STATUS, STATUS_WRITE_DROPPED);
+    push_expected();
+    start_run();
+    cfg_check(ADDR_STATUS, STATUS_BUSY);
+    cfg_write_check(ADDR_POINT_COUNT, 32'(case_points + 3), 32'(case_points));
+    cfg_check(ADDR_STATUS, STATUS_BUSY | STATUS_WRITE_DROPPED);
+    cfg_write_check(ADDR_STATUS, STATUS_WRITE_DROPPED, STATUS_BUSY | STATUS_WRITE_DROPPED);
+    cfg_check(ADDR_STATUS, STATUS_BUSY);
+    cfg_write_check(ADDR_CONTROL, CONTROL_START, 32'h0);
+    cfg_check(ADDR_STATUS, STATUS_BUSY | STATUS_WRITE_DROPPED);
+    cfg_write_check(ADDR_POINT_COUNT, 32'h1, 32'(case_points));
+    cfg_write_check(ADDR_CONTROL, CONTROL_START, 32'h0);
+    cfg_check(ADDR_STATUS, STATUS_BUSY | STATUS_WRITE_DROPPED);
+    cfg_check(ADDR_POINT_COUNT, 32'(case_points));
+    wait_results();
+    drop_check = 1'b0;
+    check_idle(case_points);
+    drop_check = 1'b1;
+
+    // no second run takes the queued points
+    transfers = res_transfers;
+    repeat (4 * POINT_CYCLES) @(posedge clk);
+    cfg_check(ADDR_STATUS, STATUS_WRITE_DROPPED);
+    cfg_check(ADDR_POINTS_DONE, 32'(case_points));
+    cfg_check(ADDR_POINT_COUNT, 32'(case_points));
+    if (res_transfers != transfers) begin
+      report_error($sformatf("%0d result beats after the run ended", res_transfers - transfers));
+    end
+    cfg_write_check(ADDR_STATUS, STATUS_WRITE_DROPPED, STATUS_WRITE_DROPPED);
+    push_expected();
+    start_run();
+    wait_results();
+    check_idle(case_points);
+  endtask
+
+  // WEIGHT_ROW while beats may be moving, against the beats transferred since base
+  task automatic check_weight_row(input int base);
+    int first;
+    int last;
+    logic found;
+    logic [31:0] value;
+    first = wgt_transfers - base;
+    cfg_read(ADDR_WEIGHT_ROW, value);
+    last = wgt_transfers - base;
+    found = 1'b0;
+    for (int n = first; n <= last; n++) begin
+      found = found | (32'(n % WEIGHT_BEATS) == value);
+    end
+    if (!found) begin
+      report_error($sformatf("WEIGHT_ROW read %0d while %0d to %0d beats of the load were transferred", value, first, last));
+    end
+  endtask
+
+  task automatic push_weight_range(input int first, input int last);
+    for (int i = first; i <= last; i++) begin
+      wgt_queue.push_back(case_weights[i]);
+    end
+  endtask
+
+  // writes only the registers in which the case differs from the last case written
+  task automatic switch_case(input string name);
+    load_case(name);
+    for (int i = 0; i < REGISTER_WRITES; i++) begin
+      if (case_regs[i] !== written_regs[i]) begin
+        cfg_write(case_regs[i][47:32], case_regs[i][31:0]);
+      end
+    end
+    written_regs = case_regs;
+  endtask
+
+  task automatic test_start_during_load();
+    int base;
+    int points;
+    full_rate();
+    load_case("layer_a");
+    run_loaded_case();
+    points = case_points;
+
+    // a paused load
+    switch_case("layer_b");
+    push_stream();
+    push_weight_range(0, 999);
+    wait_weights();
+    cfg_check(ADDR_WEIGHT_ROW, 32'd1000);
+    cfg_write_check(ADDR_CONTROL, CONTROL_START, 32'h0);
+    cfg_check(ADDR_STATUS, STATUS_WRITE_DROPPED);
+    cfg_check(ADDR_WEIGHT_ROW, 32'd1000);
+    cfg_write(ADDR_STATUS, STATUS_WRITE_DROPPED);
+    cfg_write_check(ADDR_CONTROL, CONTROL_START | CONTROL_WEIGHT_RESTART, 32'h0);
+    cfg_check(ADDR_STATUS, STATUS_WRITE_DROPPED);
+    cfg_check(ADDR_WEIGHT_ROW, 32'd1000);
+    repeat (2 * POINT_CYCLES) @(posedge clk);
+    cfg_check(ADDR_STATUS, STATUS_WRITE_DROPPED);
+    cfg_check(ADDR_POINTS_DONE, 32'(points));
+    cfg_write(ADDR_STATUS, STATUS_WRITE_DROPPED);
+
+    // the same while the load moves
+    base = wgt_transfers - 1000;
+    wgt_gap_percent = 50;
+    push_weight_range(1000, WEIGHT_BEATS - 1);
+    cfg_write_check(ADDR_CONTROL, CONTROL_START | CONTROL_WEIGHT_RESTART, 32'h0);
+    check_weight_row(base);
+    cfg_check(ADDR_STATUS, STATUS_WRITE_DROPPED);
+    wait_weights();
+    full_rate();
+    cfg_check(ADDR_WEIGHT_ROW, 32'h0);
+    cfg_write(ADDR_STATUS, STATUS_WRITE_DROPPED);
+    cfg_check(ADDR_STATUS, 32'h0);
+    push_expected();
+    start_run();
+    wait_results();
+    check_idle(case_points);
+  endtask
+
+  // START raised on every third cfg_clk edge, which is exactly 32 clk cycles, so each step meets the same phase of
+  // the two clocks; the last weight beat is offered for clk edge target after the raise
+  task automatic last_beat_step(input string name, input int target, output int ready_low, output int transfer,
+                                output logic dropped);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic completed;
+    logic offered;
+    int edge_count;
+
+    switch_case(name);
+    push_stream();
+    push_weight_range(0, WEIGHT_BEATS - 2);
+    wait_weights();
+    cfg_check(ADDR_WEIGHT_ROW, 32'(WEIGHT_BEATS - 1));
+    push_expected();
+    do begin
+      @(posedge cfg_clk);
+    end while (cfg_edges % 3 != 2);
+    cfg_raise(1'b1, ADDR_CONTROL, CONTROL_START);
+    ready_low = 0;
+    transfer = 0;
+    offered = 1'b0;
+    fork
+      cfg_wait(value, completed);
+      begin
+        edge_count = 0;
+        while (edge_count < 400 && (ready_low == 0 || edge_count < target + 4)) begin
+          if (edge_count == target - 2) begin
+            #(clk_period_ns / 4.0);
+            push_weight_range(WEIGHT_BEATS - 1, WEIGHT_BEATS - 1);
+            offered = 1'b1;
+          end
+          @(posedge clk);
+          edge_count = edge_count + 1;
+          if (wgt_valid && wgt_ready) begin
+            transfer = edge_count;
+          end
+          if (!wgt_ready && ready_low == 0) begin
+            ready_low = edge_count;
+          end
+        end
+      end
+    join
+    if (!offered) begin
+      push_weight_range(WEIGHT_BEATS - 1, WEIGHT_BEATS - 1);
+    end
+    cfg_read(ADDR_STATUS, status);
+    dropped = status[1];
+    weight_guard = !dropped;
+
+    // with wgt_ready low at edge e, the START was performed in the cycle ending at edge e - 1
+    if (ready_low == 0) begin
+      report_error("wgt_ready stayed 1 after a START access");
+    end else if (dropped != (transfer == 0 || transfer >= ready_low - 2)) begin
+      report_error($sformatf("last weight beat at clk edge %0d, wgt_ready low at edge %0d: START %s", transfer, ready_low,
+                             dropped ? "dropped, but no load was in progress" : "performed during the load"));
+    end
+    if (status[0] == dropped) begin
+      report_error($sformatf("STATUS read %h after a START that was %s", status, dropped ? "dropped" : "not dropped"));
+    end
+    if (!dropped && (transfer == 0 || transfer >= ready_low)) begin
+      report_error("a run started before the last weight beat of its set");
+    end
+
+    if (dropped) begin
+      wait_weights();
+      cfg_check(ADDR_WEIGHT_ROW, 32'h0);
+      cfg_write(ADDR_STATUS, STATUS_WRITE_DROPPED);
+      cfg_check(ADDR_STATUS, 32'h0);
+      start_run();
+    end
+    wait_results();
+    check_idle(case_points);
+    wait_weights();
+    cfg_check(ADDR_WEIGHT_ROW, 32'h0);
+  endtask
+
+  task automatic test_last_beat_sweep();
+    int base;
+    int ready_low;
+    int transfer;
+    logic dropped;
+    logic seen_run;
+    logic seen_drop;
+    full_rate();
+    load_case("layer_a");
+    push_weights(WEIGHT_BEATS);
+    write_registers();
+    wait_weights();
+
+    // the first START meets a load that lacks its last beat and finds the cycle of the access
+    last_beat_step("layer_b", 1000, base, transfer, dropped);
+    seen_run = 1'b0;
+    seen_drop = 1'b0;
+    for (int shift = -5; shift <= 1; shift++) begin
+      last_beat_step(shift % 2 == 0 ? "layer_b" : "layer_a", base + shift, ready_low, transfer, dropped);
+      $display("last beat sweep: beat at edge %0d, wgt_ready low at edge %0d, START %s", transfer, ready_low,
+               dropped ? "dropped" : "performed");
+      seen_run = seen_run | !dropped;
+      seen_drop = seen_drop | (dropped && transfer != 0 && transfer < ready_low);
+    end
+    if (!seen_run || !seen_drop) begin
+      report_error("the last weight beat never fell on both sides of the START access");
+    end
+  endtask
+
+  // accesses back to back and after a low request, each checked by its returned data
+  logic seq_write [0:25];
+  logic [15:0] seq_address [0:25];
+  logic [31:0] seq_data [0:25];
+  logic [31:0] seq_expect [0:25];
+
+  task automatic drive_access(input int index);
+    cfg_req = 1'b1;
+    cfg_we = seq_write[index];
+    cfg_addr = seq_address[index];
+    cfg_wdata = seq_data[index];
+  endtask
+
+  task automatic run_sequence(input int count, input logic with_gaps);
+    int acks;
+    int cycles;
+    int low;
+    logic [31:0] value;
+    acks = cfg_acks;
+    @(posedge cfg_clk);
+    #(CFG_DRIVE_NS);
+    drive_access(0);
+    for (int i = 0; i < count; i++) begin
+      cycles = 0;
+      do begin
+        @(posedge cfg_clk);
+        cycles = cycles + 1;
+        if (cycles > 100) begin
+          report_fatal($sformatf("no cfg_ack for access %0d of the sequence", i));
+        end
+      end while (!cfg_ack);
+      value = cfg_rdata;
+      if (value != seq_expect[i]) begin
+        report_error($sformatf("access %0d (%s of %s) returned %h, expected %h", i, seq_write[i] ? "write" : "read",
+                               register_name(seq_address[i]), value, seq_expect[i]));
+      end
+      if (cycles > CFG_LATENCY) begin
+        report_error($sformatf("access %0d of the sequence took %0d cfg_clk cycles", i, cycles));
+      end
+      #(CFG_DRIVE_NS);
+      low = with_gaps ? i % 5 : 0;
+      if (i + 1 == count) begin
+        cfg_req = 1'b0;
+      end else if (low == 0) begin
+        drive_access(i + 1);
+      end else begin
+        cfg_req = 1'b0;
+        repeat (low) @(posedge cfg_clk);
+        #(CFG_DRIVE_NS);
+        drive_access(i + 1);
+      end
+    end
+    cfg_master_time = $realtime;
+    repeat (20) @(posedge cfg_clk);
+    if (cfg_acks - acks != count) begin
+      report_error($sformatf("%0d acknowledges for a sequence of %0d accesses", cfg_acks - acks, count));
+    end
+  endtask
+
+  task automatic test_back_to_back();
+    logic [15:0] targets [0:5];
+    logic [31:0] first [0:5];
+    logic [31:0] second [0:5];
+    logic [31:0] value;
+    full_rate();
+    targets[0] = ADDR_CORR_SHIFT;
+    targets[1] = ADDR_REQ_SHIFT;
+    targets[2] = ADDR_KPOINT + 16'd4;
+    targets[3] = ADDR_KPOINT + 16'd19;
+    targets[4] = ADDR_TABLE + 16'd4;
+    targets[5] = ADDR_TABLE + 16'd11;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int r = 0; r < 6; r++) begin
+        cfg_read(targets[r], value);
+        first[r] = random_word() & register_mask(targets[r]);
+        second[r] = (first[r] ^ (random_word() | 32'h1)) & register_mask(targets[r]);
+        seq_write[r] = 1'b1;
+        seq_address[r] = targets[r];
+        seq_data[r] = first[r];
+        seq_expect[r] = value;
+      end
+      seq_write[6] = 1'b0;
+      seq_address[6] = ADDR_ID;
+      seq_data[6] = random_word();
+      seq_expect[6] = ID_VALUE;
+      for (int r = 0; r < 6; r++) begin
+        seq_write[7 + r] = 1'b0;
+        seq_address[7 + r] = targets[r];
+        seq_data[7 + r] = random_word();
+        seq_expect[7 + r] = first[r];
+        seq_write[13 + r] = 1'b1;
+        seq_address[13 + r] = targets[r];
+        seq_data[13 + r] = second[r];
+        seq_expect[13 + r] = first[r];
+        seq_write[19 + r] = 1'b0;
+        seq_address[19 + r] = targets[5 - r];
+        seq_data[19 + r] = random_word();
+        seq_expect[19 + r] = second[5 - r];
+      end
+      seq_write[25] = 1'b0;
+      seq_address[25] = 16'h0008;
+      seq_data[25] = random_word();
+      seq_expect[25] = 32'h0;
+      run_sequence(26, pass == 1);
+    end
+  endtask
+
+  // two whole weight sets follow each other without a restart
+  task automatic test_weight_order();
+    int base;
+    full_rate();
+
+    // first set alone
+    load_case("layer_a");
+    base = wgt_transfers;
+    push_weight_range(0, 699);
+    wait_weights();
+    cfg_check(ADDR_WEIGHT_ROW, 32'd700);
+    push_weight_range(700, WEIGHT_BEATS - 1);
+    while (wgt_queue.size() != 0 || wgt_valid) begin
+      check_weight_row(base);
+    end
+    cfg_check(ADDR_WEIGHT_ROW, 32'h0);
+    write_registers();
+    push_stream();
+    push_expected();
+    start_run();
+    wait_results();
+    check_idle(case_points);
+
+    // first and second set back to back, no access during the loads
+    base = wgt_transfers;
+    push_weights(WEIGHT_BEATS);
+    load_case("layer_b");
+    push_weights(WEIGHT_BEATS);
+    wait_weights();
+    if (wgt_transfers - base != 2 * WEIGHT_BEATS) begin
+      report_error($sformatf("%0d weight beats accepted for two loads", wgt_transfers - base));
+    end
+    cfg_check(ADDR_WEIGHT_ROW, 32'h0);
+    switch_case("layer_b");
+    push_stream();
+    push_expected();
+    start_run();
+    wait_results();
+    check_idle(case_points);
+
+    // the pair again in the other order, with gaps and WEIGHT_ROW read all along
+    base = wgt_transfers;
+    wgt_gap_percent = 30;
+    push_weights(WEIGHT_BEATS);
+    load_case("layer_a");
+    push_weights(WEIGHT_BEATS);
+    while (wgt_queue.size() != 0 || wgt_valid) begin
+      check_weight_row(base);
+    end
+    check_weight_row(base);
+    cfg_check(ADDR_WEIGHT_ROW, 32'h0);
+    full_rate();
+    switch_case("layer_a");
+    push_stream();
+    push_expected();
+    start_run();
+    wait_results();
+    check_idle(case_points);
+  endtask
+
+  // several tests can share one run, as in +test=registers,busy_writes
+  string test_list [$];
+
+  task automatic split_tests();
+    int first;
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endtask
+
   // setup at time 0, before the clocks run
   task automatic setup();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    split_tests();
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -1451,7 +2116,11 @@ module kpc_engine_tb;
     wgt_random = random_word();
     res_random = random_word();
     cfg_phase_ns = real'(random_range(500, 9500)) / 1000.0;
-    watchdog_ns = 400000.0;
+    cfg_period_ns = 10.0;
+    cfg_period_next = 10.0;
+    cfg_origin_ns = cfg_phase_ns;
+    cfg_edges = 0;
+    watchdog_ns = 400000.0 * real'(test_list.size());
     errors = 0;
     finished = 1'b0;
     monitors_on = 1'b0;
@@ -1477,6 +2146,7 @@ module kpc_engine_tb;
     nbr_transfers = 0;
     wgt_gap_percent = 0;
     wgt_reload = 1'b0;
+    wgt_transfers = 0;
     res_mode = 0;
     res_ready_percent = 100;
     res_phase_left = 0;
@@ -1507,6 +2177,7 @@ module kpc_engine_tb;
     cfg_fall_edges = 0;
     cfg_rise_edges = 0;
     cfg_last_ack = 1'b0;
+    cfg_acks = 0;
     cfg_rdata_held = 1'b0;
     cfg_rdata_value = '0;
   endtask
@@ -1519,18 +2190,27 @@ module kpc_engine_tb;
       watchdog();
     join_none
     power_on_reset();
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "long_stalls": test_long_stalls();
-      "layers": test_layers();
-      "registers": test_registers();
-      "resets": test_resets();
-      "handshake": test_handshake();
-      "cases": test_cases();
-      "long_run": test_long_run();
-      default: report_fatal($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[i]) begin
+      case (test_list[i])
+        "workload": test_workload();
+        "stalls": test_stalls();
+        "long_stalls": test_long_stalls();
+        "layers": test_layers();
+        "registers": test_registers();
+        "resets": test_resets();
+        "handshake": test_handshake();
+        "cases": test_cases();
+        "long_run": test_long_run();
+        "cfg_reset_sweep": test_cfg_reset_sweep();
+        "core_reset_sweep": test_core_reset_sweep();
+        "busy_writes": test_busy_writes();
+        "start_during_load": test_start_during_load();
+        "last_beat_sweep": test_last_beat_sweep();
+        "back_to_back": test_back_to_back();
+        "weight_order": test_weight_order();
+        default: report_fatal($sformatf("unknown test %s", test_list[i]));
+      endcase
+    end
     repeat (50) @(posedge clk);
     if (expect_queue.size() != 0) begin
       report_error($sformatf("%0d result beats never arrived", expect_queue.size()));

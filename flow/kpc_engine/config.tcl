@@ -53,13 +53,14 @@ set max_routing_layer M7
 
 # placement
 set place_density 0.60
+# Repair buffers on long wires can land over a tile, up to 28.5 um from its nearest edge, so legalization may move a
+# cell further than its default window.
+set max_displacement {1200 150}
 
 # clock tree
 set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
-# Mean clock arrival at the tile's registers from its clk pin, at SS on the tile's final layout with extracted wires.
-set tile_clock_insertion 247.6
 
 # repair after the tree
 # Setup keeps 20 ps for the move back to RVT and for the step from estimated to extracted wires.

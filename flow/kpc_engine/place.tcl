@@ -21,9 +21,9 @@ repair_design
 # legalization and setup repair
 # The correlation stage starts with little slack, so it is sized and swapped to faster cells here, on the legal
 # placement and before the clock tree, while there is still room around it.
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 repair_timing -setup -repair_tns 100 -max_passes 50
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 global_connect
 check_legal_placement
