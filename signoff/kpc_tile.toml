@@ -1,4 +1,4 @@
-include = "signoff/kpc_tile.limits.toml"
+include = ["signoff/kpc_tile.limits.toml", "signoff/kpc_tile.feeds.toml"]
 design = "designs/kpc_tile.json"
 
 [files]
