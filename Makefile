@@ -1,6 +1,8 @@
 FLOW_LEVELS := kpc_tile kpc_engine
 kpc_engine_json := design.json
 kpc_engine_sdc := constraints/kpc_engine.func.sdc
+kpc_engine_floorplan_inputs := flow/kpc_engine/macros.tcl
+kpc_engine_place_inputs := flow/kpc_engine/scan_stitch.tcl
 # the top's stages follow the content of the tile's views
 kpc_engine_views := $(foreach view,kpc_tile.lef kpc_tile_SS.lib kpc_tile_TT.lib kpc_tile_FF.lib,\
   $(or $(TILE_VIEWS),build/kpc_tile/abstract)/$(view))

@@ -28,8 +28,8 @@ endef
 
 # stage NN_NAME of a level: level, number, name, previous output, previous stamp
 # A stage output depends on a stamp that changes only with the content of its inputs, because the checkout's dates
-# are new in every session. The stamp takes in the previous stage's stamp, so a change runs down the chain, and every
-# script of the level, so that hooks which a stage sources are covered.
+# are new in every session. The stamp takes in the previous stage's stamp, so a change runs down the chain, the
+# stage's script, the level's settings, and the scripts that the stage sources (LEVEL_NAME_inputs).
 define flow_stage
 $(1)_$(3)_script := $$(firstword $$(wildcard flow/$(1)/$(3).tcl) flow/common/$(3).tcl)
 
@@ -37,7 +37,7 @@ $(1)_$(3)_script := $$(firstword $$(wildcard flow/$(1)/$(3).tcl) flow/common/$(3
 $(1)-$(3): build/$(1)/$(2)_$(3).odb
 
 build/$(1)/stamps/$(2)_$(3): $(4) $$($(1)_views) FORCE
-	@$(STAMP) $$@ $$($(1)_$(3)_script) $$(wildcard flow/$(1)/*.tcl) $(FLOW_SHARED) $(FLOW_INPUTS_$(3)) $$($(1)_config) $$($(1)_sdc) $$($(1)_views) $(5)
+	@$(STAMP) $$@ $$($(1)_$(3)_script) $$($(1)_$(3)_inputs) $(FLOW_SHARED) $(FLOW_INPUTS_$(3)) $$($(1)_config) $$($(1)_sdc) $$($(1)_views) $(5)
 
 build/$(1)/$(2)_$(3).odb: build/$(1)/stamps/$(2)_$(3)
 	$$(call openroad_stage,$(1),$(2)_$(3),$$($(1)_$(3)_script))

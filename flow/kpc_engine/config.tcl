@@ -59,8 +59,10 @@ set max_displacement {1200 150}
 
 # clock tree
 set min_clock_layer M4
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
+# The tree spans the whole 530 um core from a port on its north edge and reached 700 ps at SS in RVT, so it is built
+# in LVT, which shortens it and with it the part of each path that on-chip variation derates.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
 
 # repair after the tree
 # Setup keeps 20 ps for the move back to RVT and for the step from estimated to extracted wires.

@@ -112,28 +112,22 @@ global_connect
 detailed_placement -max_displacement $max_displacement
 utl::info FLW 110 "$gates clock gates with more than $gate_fanout registers, $copies copies added"
 
-# macro clock pins off the net
-# The builder puts SRAMs and tiles on a macro tree of its own, together with the clock gates. The tree is built for
-# the clock gates and flip-flops alone, and the macros join it afterwards.
+# tile clock pins off the net
+# The builder puts macros on a tree of its own together with the clock gates, and balances it to their pins. That
+# suits the SRAMs, whose clock should lead the registers' by about a gate's delay for their 50 ps of hold. A tile's
+# pin, however, is due a whole tile insertion delay ahead, so the tiles join afterwards on branches of their own.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    if {[$net getName] ne $clock_port} {
-      utl::error FLW 100 "[$inst getName]/[[$iterm getMTerm] getName] is clocked by [$net getName], not $clock_port"
-    }
-    lappend pins $iterm
-    $iterm disconnect
+  if {[[$inst getMaster] getName] ne "kpc_tile"} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getName] ne $clock_port} {
+    utl::error FLW 100 "[$inst getName]/clk is not on $clock_port"
   }
-  if {[llength $pins]} {
-    dict set macro_clock_pins [$inst getName] $pins
-  }
+  $iterm disconnect
+  dict set macro_clock_pins [$inst getName] [list $iterm]
 }
-utl::info FLW 101 "clock pins of [dict size $macro_clock_pins] macros taken off $clock_port"
+utl::info FLW 101 "clock pins of [dict size $macro_clock_pins] tiles taken off $clock_port"
 
 # register tree
 repair_clock_inverters
@@ -195,23 +189,33 @@ proc outside_macros {x y} {
   return [list $x $y]
 }
 
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
 # tile insertion delay
-# The tile's slow view gives the latest arrival at its registers from its clk pin as a max_clock_tree_path arc.
+# The tile's slow view gives the earliest and latest rising arrival at its registers from its clk pin, as its
+# min_clock_tree_path and max_clock_tree_path arcs. The branches aim at the middle of the two.
 set view [open [dict get $macro_libs kpc_tile SS]]
 set text [read $view]
 close $view
-if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> tile_clock_insertion]} {
-  utl::error FLW 113 "no max_clock_tree_path in the tile's slow view"
+set pattern {timing_type : BOUND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+foreach bound {min max} {
+  if {![regexp [string map [list BOUND $bound] $pattern] $text -> insertion($bound)]} {
+    utl::error FLW 113 "no ${bound}_clock_tree_path in the tile's slow view"
+  }
 }
-utl::info FLW 114 "tile clock insertion at SS $tile_clock_insertion ps"
+set tile_clock_insertion [expr {($insertion(min) + $insertion(max)) / 2}]
+utl::info FLW 114 "tile clock insertion at SS $insertion(min) to $insertion(max) ps, aimed at $tile_clock_insertion ps"
 
 # tile clock branches
 # A tile's registers arrive tile_clock_insertion after its clk pin, so its pin is due that long before the top's
 # registers. Each tile gets a chain of its own from the clock port: down the channel under the port to the middle of
-# the spine, along it to the tile's column, and up or down to the pin, with a BUFx12 every chain_step and one beside
-# the pin. Chains are then padded at their start until every pin is due.
+# the spine, along it to the tile's column, and up or down to the pin, with a buffer every chain_step and one beside
+# the pin. The chains use LVT buffers, so that the furthest tile can be reached in time. They are then padded at
+# their start until every pin is due.
 set chain_step 60.0
-set chain_buffer BUFx12_ASAP7_75t_R
+set chain_buffer BUFx12f_ASAP7_75t_L
 set pad_buffer BUFx2_ASAP7_75t_R
 
 set port_net [$block findNet $clock_port]
@@ -280,15 +284,14 @@ foreach {name pins} $macro_clock_pins {
   dict set tile_chains $name [list [lindex $pins 0] $first 0]
 }
 
-proc tile_pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
 
 # pads ahead of the register tree's root, where the tiles cannot be reached early enough
 estimate_parasitics -placement
 set latest 0.0
 foreach {name chain} $tile_chains {
-  set latest [expr {max($latest, [tile_pin_arrival [lindex $chain 0]])}]
+  set arrival [pin_arrival [lindex $chain 0]]
+  utl::info FLW 116 [format "%s: chain reaches the clock pin at %.1f ps" $name $arrival]
+  set latest [expr {max($latest, $arrival)}]
 }
 set root_loads {}
 foreach iterm [$port_net getITerms] {
@@ -310,116 +313,87 @@ while {$latest + $tile_clock_insertion > $registers + 5.0 && $root_pads < 20} {
   set registers [report_register_arrivals "register tree with $root_pads pads"]
 }
 
-# pads at the start of each early chain
-set due [expr {$registers - $tile_clock_insertion}]
-for {set round 0} {$round < 40} {incr round} {
-  set added 0
-  foreach {name chain} $tile_chains {
-    lassign $chain pin first pads
-    if {[tile_pin_arrival $pin] > $due - 8.0} continue
-    set input [[$first findITerm A] getNet]
-    lassign [iterm_point [$first findITerm A]] x y
-    set pad [add_buffer $pad_buffer "tile_clock_[string map {. _ / _} $name]_pad$pads" $input $x $y]
-    [$first findITerm A] disconnect
-    [$first findITerm A] connect [[$pad findITerm Y] getNet]
-    dict set tile_chains $name [list $pin $pad [expr {$pads + 1}]]
-    incr added
-  }
-  if {!$added} break
-  estimate_parasitics -placement
-}
-foreach {name chain} $tile_chains {
-  lassign $chain pin first pads
-  utl::info FLW 112 [format "%s: clock pin at %.1f ps with %d pads, due at %.1f ps" $name [tile_pin_arrival $pin] \
-    $pads $due]
-}
-
-# SRAM clock buffers
-# An SRAM clock pin loads 25 fF, so each SRAM gets a buffer of its own beside its pins. The buffer takes the tree
-# node whose arrival, with the buffer and an Elmore estimate of the wire to it, comes closest to the registers'.
-proc clock_source {inst} {
-  global clock_port
-  while {1} {
-    set net [[$inst findITerm A] getNet]
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+# pads at the start of each chain
+# Each round adds a pad to every chain that is early by more than about half a pad's delay, and takes one from every
+# chain that is as late. A last round follows legalization.
+proc balance_tile_chains {due rounds} {
+  global tile_chains pad_buffer
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    dict for {name chain} $tile_chains {
+      lassign $chain pin first pads
+      set error [expr {[pin_arrival $pin] - $due}]
+      set tag [string map {. _ / _} $name]
+      if {$error < -12.0} {
+        set input [[$first findITerm A] getNet]
+        lassign [iterm_point [$first findITerm A]] x y
+        set pad [add_buffer $pad_buffer "tile_clock_${tag}_pad$pads" $input $x $y]
+        [$first findITerm A] disconnect
+        [$first findITerm A] connect [[$pad findITerm Y] getNet]
+        dict set tile_chains $name [list $pin $pad [expr {$pads + 1}]]
+        incr changed
+      } elseif {$error > 12.0 && [string match *_pad* [$first getName]]} {
+        set input [[$first findITerm A] getNet]
+        set output [[$first findITerm Y] getNet]
+        set next ""
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            set next [$iterm getInst]
+          }
+        }
+        [$next findITerm A] disconnect
+        [$next findITerm A] connect $input
+        odb::dbInst_destroy $first
+        odb::dbNet_destroy $output
+        dict set tile_chains $name [list $pin $next [expr {$pads - 1}]]
+        incr changed
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set inst $driver
+    if {!$changed} break
+    estimate_parasitics -placement
   }
 }
 
-set nodes {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]] || ![string match clk* [$inst getName]]} continue
-  if {[clock_source $inst] ne $clock_port} continue
-  set output [[$inst getFirstOutput] getNet]
-  if {$output eq "NULL"} continue
-  lappend nodes [list $inst $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
-}
-if {![llength $nodes]} {
-  utl::error FLW 102 "no buffer of the $clock_port tree found"
-}
-
-set buffer_delay 25.0
-foreach {name pins} $macro_clock_pins {
-  set inst [$block findInst $name]
-  if {[[$inst getMaster] getName] eq "kpc_tile"} continue
-  set pin_box [[lindex $pins 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-  set best ""
-  set best_cost 1e30
-  foreach node $nodes {
-    lassign $node driver net arrival
-    lassign [$driver getLocation] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $units}]
-    set wire [expr {1.9e-3 * $distance * $distance + 0.1 * $distance}]
-    set cost [expr {abs($arrival + $wire + $buffer_delay - $registers)}]
-    if {$cost < $best_cost} {
-      set best $node
-      set best_cost $cost
-    }
-  }
-  lassign $best driver net arrival
-  set buffer [add_buffer BUFx12_ASAP7_75t_R "macro_clock_buffer_[string map {. _ / _} $name]" $net $pin_x $pin_y]
-  foreach iterm $pins {
-    $iterm connect [[$buffer findITerm Y] getNet]
-  }
-  utl::info FLW 103 [format "%s: clock from %s at %.1f ps, due at %.1f ps" $name [$driver getName] $arrival $registers]
-}
+set due [expr {$registers - $tile_clock_insertion}]
+balance_tile_chains $due 40
 global_connect
 detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+set registers [report_register_arrivals "registers with the tiles joined"]
+set due [expr {$registers - $tile_clock_insertion}]
+balance_tile_chains $due 4
+global_connect
+detailed_placement -max_displacement $max_displacement
+foreach {name chain} $tile_chains {
+  lassign $chain pin first pads
+  utl::info FLW 112 [format "%s: clock pin at %.1f ps with %d pads, due at %.1f ps" $name [pin_arrival $pin] \
+    $pads $due]
+}
 
 # macro clock pins against the registers
 estimate_parasitics -placement
 set registers [report_register_arrivals "registers with the macros joined"]
-foreach {name pins} $macro_clock_pins {
-  foreach iterm $pins {
-    set arrival [tile_pin_arrival $iterm]
-    set inst [$block findInst $name]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set arrival [pin_arrival $iterm]
     if {[[$inst getMaster] getName] eq "kpc_tile"} {
       utl::info FLW 104 [format "%s: clock at %.1f ps, its registers at %.1f ps, top registers at %.1f ps" \
-        $name $arrival [expr {$arrival + $tile_clock_insertion}] $registers]
+        [$inst getName] $arrival [expr {$arrival + $tile_clock_insertion}] $registers]
     } else {
-      utl::info FLW 105 [format "%s/%s: clock at %.1f ps, top registers at %.1f ps" $name \
+      utl::info FLW 105 [format "%s/%s: clock at %.1f ps, top registers at %.1f ps" [$inst getName] \
         [[$iterm getMTerm] getName] $arrival $registers]
     }
   }
 }
 report_corners 06_cts_tree
+write_db $out_dir/06_cts_tree.odb
 
 # setup and hold repair at both corners
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+# Most hold repairs are single buffers on scan inputs between registers of different branches. The top holds few
+# cells in a large core, so repair may add buffers up to 40% of the instances rather than the default 20%.
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 40
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 

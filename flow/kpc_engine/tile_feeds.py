@@ -21,6 +21,14 @@ box = inst.getBBox()
 transform = inst.getTransform()
 transform.invert()
 
+# the tile's own M6 supply pins, where a feed point must land
+pin_boxes = {}
+for mterm in inst.getMaster().getMTerms():
+    for mpin in mterm.getMPins():
+        for shape in mpin.getGeometry():
+            if shape.getTechLayer() is not None and shape.getTechLayer().getName() == "M6":
+                pin_boxes.setdefault(mterm.getName(), []).append(shape)
+
 points = {}
 for net_name in ("VDD", "VSS"):
     net = block.findNet(net_name)
@@ -39,6 +47,9 @@ for net_name in ("VDD", "VSS"):
                 continue
             point = odb.Point(x, y)
             transform.apply(point)
+            if not any(pin.xMin() <= point.x() <= pin.xMax() and pin.yMin() <= point.y() <= pin.yMax()
+                       for pin in pin_boxes.get(net_name, [])):
+                continue
             found.add((point.x(), point.y()))
     if not found:
         sys.exit(f"tile_feeds: no M6 to M7 via of {net_name} over {instance_name}")
