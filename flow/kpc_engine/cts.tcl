@@ -268,22 +268,17 @@ foreach {name pins} $macro_clock_pins {
 
   set input $port_net
   set index 0
-  set first ""
   foreach point $points {
     lassign [outside_macros {*}$point] x y
     set buffer [add_buffer $chain_buffer "tile_clock_${tag}_$index" $input $x $y]
-    if {$first eq ""} {
-      set first $buffer
-    }
     set input [[$buffer findITerm Y] getNet]
     incr index
   }
   foreach iterm $pins {
     $iterm connect $input
   }
-  dict set tile_chains $name [list [lindex $pins 0] $first 0]
+  dict set tile_chains $name [list [lindex $pins 0] $buffer 0]
 }
-
 
 # pads ahead of the register tree's root, where the tiles cannot be reached early enough
 estimate_parasitics -placement
@@ -313,39 +308,43 @@ while {$latest + $tile_clock_insertion > $registers + 5.0 && $root_pads < 20} {
   set registers [report_register_arrivals "register tree with $root_pads pads"]
 }
 
-# pads at the start of each chain
+# pads ahead of the last buffer of each chain
 # Each round adds a pad to every chain that is early by more than about half a pad's delay, and takes one from every
-# chain that is as late. A last round follows legalization.
+# chain that is as late. The pads stand beside the last buffer, in the spine in front of the tile, where each chain
+# has room of its own: stacked at the port, they spread along the channel in legalization and slowed the chains.
+# A last round follows legalization.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc balance_tile_chains {due rounds} {
   global tile_chains pad_buffer
   for {set round 0} {$round < $rounds} {incr round} {
     set changed 0
     dict for {name chain} $tile_chains {
-      lassign $chain pin first pads
+      lassign $chain pin last pads
       set error [expr {[pin_arrival $pin] - $due}]
       set tag [string map {. _ / _} $name]
+      set input [[$last findITerm A] getNet]
       if {$error < -12.0} {
-        set input [[$first findITerm A] getNet]
-        lassign [iterm_point [$first findITerm A]] x y
+        lassign [iterm_point [$last findITerm A]] x y
         set pad [add_buffer $pad_buffer "tile_clock_${tag}_pad$pads" $input $x $y]
-        [$first findITerm A] disconnect
-        [$first findITerm A] connect [[$pad findITerm Y] getNet]
-        dict set tile_chains $name [list $pin $pad [expr {$pads + 1}]]
+        [$last findITerm A] disconnect
+        [$last findITerm A] connect [[$pad findITerm Y] getNet]
+        dict set tile_chains $name [list $pin $last [expr {$pads + 1}]]
         incr changed
-      } elseif {$error > 12.0 && [string match *_pad* [$first getName]]} {
-        set input [[$first findITerm A] getNet]
-        set output [[$first findITerm Y] getNet]
-        set next ""
-        foreach iterm [$output getITerms] {
-          if {[$iterm isInputSignal]} {
-            set next [$iterm getInst]
-          }
-        }
-        [$next findITerm A] disconnect
-        [$next findITerm A] connect $input
-        odb::dbInst_destroy $first
-        odb::dbNet_destroy $output
-        dict set tile_chains $name [list $pin $next [expr {$pads - 1}]]
+      } elseif {$error > 12.0 && $pads > 0} {
+        set pad [driver_of $input]
+        [$last findITerm A] disconnect
+        [$last findITerm A] connect [[$pad findITerm A] getNet]
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $input
+        dict set tile_chains $name [list $pin $last [expr {$pads - 1}]]
         incr changed
       }
     }
@@ -365,7 +364,7 @@ balance_tile_chains $due 4
 global_connect
 detailed_placement -max_displacement $max_displacement
 foreach {name chain} $tile_chains {
-  lassign $chain pin first pads
+  lassign $chain pin last pads
   utl::info FLW 112 [format "%s: clock pin at %.1f ps with %d pads, due at %.1f ps" $name [pin_arrival $pin] \
     $pads $due]
 }
