@@ -281,6 +281,7 @@ foreach {name pins} $macro_clock_pins {
 }
 
 # pads ahead of the register tree's root, where the tiles cannot be reached early enough
+# These drive the whole tree, so they are the chains' strong LVT buffer: a BUFx2 there added 123 ps.
 estimate_parasitics -placement
 set latest 0.0
 foreach {name chain} $tile_chains {
@@ -297,7 +298,7 @@ foreach iterm [$port_net getITerms] {
 set root_pads 0
 while {$latest + $tile_clock_insertion > $registers + 5.0 && $root_pads < 20} {
   lassign [iterm_point [lindex $root_loads 0]] x y
-  set pad [add_buffer $pad_buffer "register_clock_pad_$root_pads" $port_net $x $y]
+  set pad [add_buffer $chain_buffer "register_clock_pad_$root_pads" $port_net $x $y]
   foreach iterm $root_loads {
     $iterm disconnect
     $iterm connect [[$pad findITerm Y] getNet]
