@@ -16,7 +16,12 @@ report_corners 07_global
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 global_route -start_incremental
-detailed_placement
+# A level whose repair buffers can land over a macro widens the legalizer's window.
+if {[info exists max_displacement]} {
+  detailed_placement -max_displacement $max_displacement
+} else {
+  detailed_placement
+}
 global_route -end_incremental -congestion_report_file $out_dir/reports/07_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners 07_repair
