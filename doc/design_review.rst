@@ -122,3 +122,60 @@ result on the design as built.
        the core, and 52% gives about 517 x 259 um.
      - floorplan check on the placed top (utilization)
      - passes at 52.6%
+   * - DR-12
+     - A ``cfg_rst_n`` or ``rst_n`` that begins while an access crosses
+       between the clocks clears write enable, address, write data or read
+       data in one domain while the other can still sample them. With a slow
+       enable wire the core writes a half-cleared address, and a core reset
+       returns zeros as a good read.
+     - serious
+     - The crossing payload (address, write data, write enable, read data on
+       both sides) has no reset and changes only when its own side takes a new
+       access, so a reset never changes it under the other domain.
+     - bench tests cfg_reset_sweep and core_reset_sweep (every cycle of an
+       access, 10 and 13 ns ``cfg_clk``)
+     - passes
+   * - DR-13
+     - ``START`` and a new ``POINT_COUNT`` written during a run, or ``START``
+       after part of a weight load, leave the run's end or its weights open:
+       a live count that drops below the points done never matches, and a
+       run can start on a mix of two weight sets.
+     - serious
+     - Writes during a run are dropped and flagged, and the count is latched
+       at the start. A ``START`` while a load is in progress is dropped and
+       flagged, and ``wgt_ready`` falls in the cycle after any ``START``
+       access (changed in the RTL).
+     - bench tests busy_writes, start_during_load and last_beat_sweep
+     - passes
+   * - DR-14
+     - The top's IR-drop analysis counts only the SRAMs' stated power and its
+       own cells, though the eight tiles hold most of the cells. The tile's
+       own analysis, fed over whole M6 straps, misses the drop along them
+       between the top's vias.
+     - serious
+     - The top's analysis counts each tile at the power of its own sign-off
+       run. The tile's analysis is fed only at the vias by which the top's
+       M7 straps land on its M6 straps.
+     - ir in the sign-off runs of both levels
+     - tile passes; top pending its sign-off run
+   * - DR-15
+     - With a registered request and a one-cycle acknowledge, the port can
+       take the finished request again and answer the next access with the
+       previous one's data. Holding the acknowledge instead hangs a master
+       that keeps ``cfg_req`` high between accesses.
+     - moderate
+     - The specification fixes the handshake: the request and its payload
+       hold until the one-cycle acknowledge, the acknowledge cycle takes no
+       new access, and a request still high after it begins the next access
+       with the values present then.
+     - bench tests handshake and back_to_back
+     - passes
+   * - DR-16
+     - Weight beats carry no address, so the order of rows across tiles and
+       the length of a load are open. A counter that wraps at 256 instead of
+       1,920 misplaces every row of a second load.
+     - serious
+     - A load is exactly 1,920 beats, rows 0 to 239 of tile 0 and then of
+       each following tile, after which the count returns to 0.
+     - bench test weight_order (two loads back to back)
+     - passes

@@ -74,16 +74,18 @@ def overlap(a, b):
     return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
 
 
-def check_outline(block, macros, cells, targets, report, um):
+def check_outline(block, macros, cells, targets, growth, report, um):
     core = block.getCoreArea()
     core_area = core.dx() * core.dy()
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
     utilization = (cell_area + macro_area) / core_area
-    target = targets["utilization"]
+    # a placed level still lacks the growth that its floorplan sets aside for the tree and repair
+    target = targets["utilization"] / growth
     report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"utilization {100 * utilization:.1f}% (cells and taps {cell_area / um / um:.0f} um2, macros "
-                 f"{macro_area / um / um:.0f} um2, core {core_area / um / um:.0f} um2), target {100 * target:.0f}%")
+                 f"{macro_area / um / um:.0f} um2, core {core_area / um / um:.0f} um2), placed target "
+                 f"{100 * target:.1f}% ({100 * targets['utilization']:.0f}% after a growth of {growth})")
     aspect = core.dx() / core.dy()
     report.check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
                  f"core {core.dx() / um:.1f} x {core.dy() / um:.1f} um, aspect {aspect:.2f}:1")
@@ -305,7 +307,7 @@ def check_database(path):
     unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
     report.check(not unplaced, "every instance placed" + (f", but {len(unplaced)} are not" if unplaced else ""))
 
-    check_outline(block, macros, cells, targets, report, um)
+    check_outline(block, macros, cells, targets, growth, report, um)
     check_macros(macros, cells, report, um)
     if level == "kpc_engine":
         check_tiles(block, report, um)
