@@ -393,7 +393,11 @@ write_db $out_dir/06_cts_tree.odb
 # setup and hold repair at both corners
 # Most hold repairs are single buffers on scan inputs between registers of different branches. The top holds few
 # cells in a large core, so repair may add buffers up to 40% of the instances rather than the default 20%.
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 40
+# Hold keeps 35 ps here rather than the level's 10. Routed clock wires to the SRAMs cost more at FF than the
+# estimate, and the first route met 614 hold misses at FF (worst -42.6 ps at an SRAM address pin) with global-route
+# parasitics, where the resizer repairs only a few buffers a pass.
+set cts_hold_margin 35
+repair_timing -setup_margin $setup_margin -hold_margin $cts_hold_margin -repair_tns 100 -max_buffer_percent 40
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 
