@@ -479,9 +479,19 @@ Clocks
 
 ``clk`` enters at the north pin of the central channel. Each tile clock pin is
 at the middle of the tile's spine edge, and the tile builds its own tree. The
-top tree is balanced to the tile clock pins with the tile insertion delay
-subtracted, and flat timing across both levels checks the result. The timing
-uncertainty is 28 ps for setup and 8 ps for hold.
+timing uncertainty is 28 ps for setup and 8 ps for hold.
+
+The top's tree is built in three parts. Every clock gate with more than 16
+registers is first copied once for each group of up to 16 of them, and each
+copy is placed among its group, so that gated and ungated registers sit at the
+same depth. The tree builder then builds an LVT tree to the registers, the
+clock gates and the SRAM clock pins, which it balances with the gates, a
+gate's delay ahead of the registers. That lead also serves the SRAMs' 50 ps of
+hold. Each tile clock pin finally gets a chain of LVT buffers of its own from
+the port, about one every 60 um, padded until the pin leads the registers'
+mean by the tile's insertion delay (the middle of the min and max clock tree
+path of its slow view). Where no chain can lead by that much, the tree's root
+is padded instead. Flat timing across both levels checks the result.
 
 The two clocks meet only in the register crossing. Every path between them is
 constrained with a datapath-only maximum delay of one ``clk`` period in each
@@ -643,7 +653,9 @@ as the flow does. The tiles take 8 x 6,670 = 53,400 um\ :sup:`2`, the macros
 um\ :sup:`2`, so 52% gives 69,600 / 0.52 = 133,800 um\ :sup:`2`. A 2:1
 rectangle of that area is 517 x 259 um. The flow sizes each core from the
 synthesized cell area at the same utilization and aspect, and the project
-measures both utilizations with its own script.
+measures both utilizations with its own script. The tile's clock tree, repair
+and hold buffers added 10.2% to its cell area between the scan netlist and the
+routed layout, so its core is sized for the synthesized area times 1.085.
 
 .. list-table::
    :header-rows: 1
@@ -655,15 +667,15 @@ measures both utilizations with its own script.
      - 26,093 cells, 3,301 flip-flops
      - ``make kpc_tile-synth``
    * - tile core
-     - 109.188 x 54.810 um, sized at 58% on 3,470.8 um\ :sup:`2` of cells
-       with scan flip-flops
+     - 113.994 x 56.970 um, sized at 58% on 3,765.8 um\ :sup:`2`, the cell
+       area with scan flip-flops times 1.085
      - ``make kpc_tile-floorplan``
    * - tile, routed
-     - 29,020 standard cells, 63.9% of the core
-     - ``make kpc_tile-final``
+     - 28,649 standard cells, 58.5% of the core
+     - ``make kpc_tile-final``, ``make check-util``
    * - tile setup at SS after Vt recovery
-     - WNS +10.9 ps, worst hold +5.6 ps at FF
-     - ``make kpc_tile-final``
+     - WNS +10.5 ps, worst hold +6.8 ps at FF
+     - tile sign-off run
    * - top, first synthesis
      - 22,996 cells of its own logic
      - ``make kpc_engine-synth``
@@ -677,9 +689,9 @@ measures both utilizations with its own script.
      - WNS -0.8 ps
      - top placement with stand-in tile views
 
-With its 1.08 um margin the hardened tile measures 111.35 x 56.97 um
-(``make kpc_tile-floorplan``), smaller than the stand-in view, so the top
-outline will shrink when the top is placed with the hardened tile views.
+With its 1.08 um margin the hardened tile measures 116.154 x 59.130 um, and
+on its views the top core is 527.9 x 263.8 um at 52.6% with a spine of
+145.5 um and channels of 9.99 um (``make kpc_engine-place``).
 
 Spine
 -----
@@ -773,17 +785,16 @@ recovered tile views.
      - before recovery
      - after recovery
    * - RVT, LVT, SLVT
-     - 91.5%, 5.4%, 3.2%
-     - 95.6%, 2.1%, 2.4%
+     - 93.3%, 3.6%, 3.1%
+     - 96.2%, 1.4%, 2.4%
    * - leakage at TT
-     - 16.25 uW
-     - 13.15 uW
+     - 16.90 uW
+     - 14.10 uW
    * - setup WNS at SS
-     - +14.3 ps
-     - +10.9 ps
+     - +33.5 ps
+     - +10.5 ps
 
-The recovery swapped 1,189 of the 2,476 LVT and SLVT cells. The top has not
-been routed yet.
+The recovery swapped 844 of the 1,928 LVT and SLVT cells.
 
 Verification
 ============

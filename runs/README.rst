@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow, with the stage it reached. Setup and hold are
 the worst slack over every corner (setup at SS, hold at FF), from the flow's
 own report at that stage or from the sign-off run where one is named. Area is
-the standard-cell area with taps, in um2, in a core of 5984.6 um2. A record of
-each run that decided something is linked from the first column.
+the standard-cell area with taps, in um2 (the tile's core was 5984.6 um2 up to
+run 005 and is 6494.2 um2 from it). A record of each run that decided something
+is linked from the first column.
 
 .. list-table::
    :header-rows: 1
@@ -91,5 +92,42 @@ each run that decided something is linked from the first column.
      -
      -
      -
+   * - :doc:`004-engine-clock-tree-trials`, trial 1
+     - kpc_engine
+     - 06_cts, repair stopped (RSZ-0060)
+     - -159.9 (before repair)
+     - -10230.3
+     - -131.1
+     -
+     -
+     -
+   * - :doc:`004-engine-clock-tree-trials`, trial 3
+     - kpc_engine
+     - 06_cts
+     - -28.7
+     - -317.9
+     - 3.7
+     -
+     -
+     -
+   * - :doc:`005-tile-growth-allowance`, whole sign-off
+     - kpc_tile
+     - 08_final, sign-off PASS (with --record)
+     - 10.5
+     - 0
+     - 6.8
+     - 0
+     - 0
+     - 3775.7
+   * - :doc:`006-engine-first-route`, first route
+     - kpc_engine
+     - 07_route, stopped in hold repair at global route
+     - -24.9
+     -
+     - -42.6
+     - 0
+     -
+     -
+ROWS_TOP
 
 The sign-off figures that the record check compares are in ``signoff.csv``.
