@@ -128,6 +128,14 @@ is linked from the first column.
      - 0
      -
      -
-ROWS_TOP
+   * - :doc:`006-engine-first-route`, second route, global route
+     - kpc_engine
+     - 07_route, after repair at global route
+     - -29.5
+     - -564.3
+     - 2.4
+     - 0
+     -
+     -
 
 The sign-off figures that the record check compares are in ``signoff.csv``.
