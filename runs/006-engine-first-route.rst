@@ -84,9 +84,10 @@ Setup at global route
 After repair at global route the worst setup paths, -21.8 ps in the resizer's
 own count and -29.5 ps in the flow's report, run from the coordinate memory's
 read data through a 16-bit ripple carry to the correlation unit's coordinate
-registers, as in trial 3 of runs 004. The other misses are the enables of the
-neighbor pin registers' clock gate copies, straight from ``nbr_valid`` and its
-610 ps input budget.
+registers, as in trial 3 of runs 004. At the clock tree stage the other misses
+were the enables of the neighbor pin registers' clock gate copies, straight
+from ``nbr_valid`` and its 610 ps input budget (-15.4 ps); at global route the
+rest of the list was not read.
 
 .. code-block:: text
 
