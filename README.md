@@ -8,11 +8,12 @@ per-layer weight set and returns 32 INT32 channels, one point every 256 cycles.
 The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
 (8 input channels and 16 matrix lanes each) and 17 SRAM macros. The tile is
 signed off (SIGNOFF PASS); the engine as a whole is not, because the top level
-has not yet got through its clock tree.
+is placed and has a converging clock tree and a clean global route, but its
+detailed routing has not yet converged.
 
 ![placed top level](doc/images/kpc_engine_place.png)
 
-The picture shows the top after placement (`make kpc_engine-place`): tiles in
+The picture shows the top after placement on the routed tile's views (`make kpc_engine-place`): tiles in
 two rows of four, the SRAM macros upright in the spine, the register port
 (orange) and correlation unit (green) in the centre and the result buffer (red)
 at the east end. `doc/images/kpc_tile_place.png` shows the placed tile.
@@ -21,51 +22,65 @@ at the east end. `doc/images/kpc_tile_place.png` shows the placed tile.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 937.5 ps at SS, 5% OCV, 28 ps setup uncertainty | tile routed and extracted: setup +10.9 ps at SS, hold +3.8 ps at FF; top placed: +1.0 ps at SS, hold not met after its clock tree | tile: `signoff run signoff/kpc_tile.toml` (runs/003-tile-signoff-pass.rst); top: `make kpc_engine-place`, `make kpc_engine-cts` (runs/002-engine-clock-tree.rst) |
+| clock | 937.5 ps at SS, 5% OCV, 28 ps setup uncertainty | tile routed and extracted: setup +10.5 ps at SS, hold +6.8 ps at FF; top after repair at global route: setup -29.5 ps at SS, hold +2.4 ps at FF (open) | tile: `signoff run signoff/kpc_tile.toml` (runs/005-tile-growth-allowance.rst); top: `make kpc_engine-route` (runs/006-engine-first-route.rst) |
 | throughput | one point in 256 cycles | 256 cycles per point, 16 lanes | bench run `test=workload` |
 | lanes | 12 to 16 | 16 | first tile synthesis |
-| tile size | about 27,000 cells | 26,093 synthesized, 29,020 placed | `make kpc_tile-synth`, `make kpc_tile-final` |
-| top's own logic | about 17,000 cells | 22,996 synthesized, 41,868 placed | `make kpc_engine-synth`, `make kpc_engine-place` |
-| whole engine | about 233,000 placed cells and 17 macros | 274,028 placed cells (8 x 29,020 + 41,868) and 17 macros | as above |
-| tile utilization | 58% | 60.2% placed, 63.9% routed (open) | flow/check_floorplan.py, `make check-util LEVEL=kpc_tile` |
-| top utilization | 52% with macros and tile footprints | 52.6%, core 512.1 x 256.2 um | flow/check_floorplan.py on the placed top |
-| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.23% | tile sign-off run |
-| Vt mix after route | SLVT at most 25%, RVT at least 35% | tile 95.6% RVT, 2.4% SLVT | tile sign-off run, `make check-vt` |
-| TT leakage | before and after recovery | tile 16.25 uW before, 13.15 uW after | build/kpc_tile/logs/08_final.log |
+| tile size | about 27,000 cells | 26,093 synthesized, 28,649 placed | `make kpc_tile-synth`, `make kpc_tile-final` |
+| top's own logic | about 17,000 cells | 22,996 synthesized, 44,053 after the clock tree (15,645 of them hold buffers) | `make kpc_engine-synth`, `make kpc_engine-cts` |
+| whole engine | about 233,000 placed cells and 17 macros | 273,245 cells (8 x 28,649 + 44,053) and 17 macros, before routing of the top | as above |
+| tile utilization | 58% | 54.8% placed, 58.5% routed | flow/check_floorplan.py, `make check-util LEVEL=kpc_tile` |
+| top utilization | 52% with macros and tile footprints | 52.6% placed, core 527.9 x 263.8 um; not measured after route | flow/check_floorplan.py on the placed top |
+| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.26%, fed at the top's 110 VDD and 121 VSS vias; top not run | tile sign-off run |
+| Vt mix after route | SLVT at most 25%, RVT at least 35% | tile 96.2% RVT, 2.4% SLVT; top not routed | tile sign-off run, `make check-vt` |
+| TT leakage | before and after recovery | tile 16.90 uW before, 14.10 uW after | build/kpc_tile/logs/08_final.log |
 | DRC and LVS | clean | tile: 0 DRC markers beyond stock, LVS clean | tile sign-off run |
-| sign-off | SIGNOFF PASS at every level | tile PASS; top not run (no routed top) | runs/003-tile-signoff-pass.rst |
-| own checks | scan shift, four-state reset, flat timing | tile scan 1 of 1 chain, 3,301 flip-flops; no unknown control output after reset; flat timing not run (no routed top) | `make check-scan`, `check-xprop` |
+| sign-off | SIGNOFF PASS at every level | tile PASS; top not run (no routed top) | runs/005-tile-growth-allowance.rst |
+| own checks | scan shift, four-state reset, flat timing | tile scan 1 of 1 chain, 3,301 flip-flops; no unknown control output after reset; top scan 9 of 9 chains on the placed top only; flat timing not run (no routed top) | `make check-scan`, `check-xprop` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 100% of 533 lines and 186 branches | `signoff run --only coverage` |
+| coverage | 90% of lines and branches | 100% of lines and branches | `signoff run --only coverage` |
 
 Figures that rest on the SRAM macros use the kit's typical-only views with a
 10% derate and are estimates.
 
 ## Status
 
+RTL freeze is declared at commit 674e3d9, the last change to rtl/ (a start
+is dropped while a weight load is in progress, review case DR-13). Later RTL
+changes need a reason from a report, a review or a failing test. Coverage and
+mutants run in CI.
+
 Closed:
 - The specification (doc/), the bit-exact model, the full RTL at mission size
-  and the self-checking testbench, which passes all twelve runs. Mutants and
-  coverage run in CI.
-- The tile from RTL to GDS through the project's own flow, with a whole
-  sign-off run that gives SIGNOFF PASS (runs/003-tile-signoff-pass.rst).
-  That run was made on the routed database of the commit before the last
-  RTL change, which touched only an assertion that synthesis ignores.
-- The top through placement on the routed tile's views, within the clock.
+  and the self-checking testbench, whose twelve runs now chain seven new
+  tests: sweeps of each reset over every cycle of a register access, starts
+  during a weight load, back-to-back accesses and back-to-back weight loads
+  (review cases DR-12 to DR-16).
+- The tile from RTL to GDS through the project's own flow, at 58.5%
+  utilization after routing, with a whole sign-off run that gives SIGNOFF
+  PASS (runs/005-tile-growth-allowance.rst).
+- The top's clock tree (runs/004-engine-clock-tree-trials.rst): clock gates
+  copied per 16 registers, an LVT tree with the SRAMs on the builder's macro
+  tree, and a padded chain of its own to each tile, which puts every tile's
+  registers within 8 ps of the top's. Hold repair converges, and global
+  routing has no overflow.
 
 Open (each with its figure in signoff/pending):
-- The top's clock tree: hold at SS is not met after repair, because the
-  clock-gate branches spread by up to 318 ps and the tiles are not yet
-  balanced to their 247.6 ps insertion delay (runs/002-engine-clock-tree.rst).
-  Routing, GDS, the top's whole sign-off run and flat timing follow it.
-- The tile's utilization after routing, 63.9% against 58%: the core is sized
-  at 58% of the synthesized area, and the tree and hold buffers add the rest.
+- The top's detailed routing did not converge in the time available: 9,659
+  markers after its first pass, mostly on M2 and M3, probably from the hold
+  buffers packed in front of the SRAM pin edges (runs/006-engine-first-route.rst).
+  GDS, the top's whole sign-off run, flat timing and the top's own checks after
+  route follow it.
+- Setup at the top after repair at global route is -29.5 ps at SS on the
+  coordinate memory's read path into the correlation unit.
+- The scan stitch ends chain 1 about 250 um from its output pin.
 - The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
   and any value other than 16 stops elaboration.
 - Two mutants survive that no legal input can reach: a feature memory's
   inverted write clock (the data land half a cycle later, hundreds of cycles
   before any read) and a column capture flag that only a reset shorter than
   the specified minimum would expose.
+- The largest repeated code is the eight tile and column instantiations
+  written out longhand in rtl/top/kpc_engine.sv.
 
 ## Tools
 
@@ -84,6 +99,7 @@ The test command is `make ci` (run by `.ci/run`).
 | `make ci` | model self-check; `signoff run --only lock,design,bench,coverage,mutants`; the tile through placement; `signoff run --early` on the placed tile and the synthesized top; the floorplan and scan check |
 | `make LEVEL-STAGE` | a level (`kpc_tile`, `kpc_engine`) up to a stage (`synth`, `floorplan`, `pins`, `pdn`, `place`, `cts`, `route`, `final`), one database a stage in build/LEVEL/ |
 | `make kpc_tile-abstract` | the tile's LEF and Liberty (SS, TT, FF, one corner a session) for the top |
+| `make tile-feeds` | rewrites signoff/kpc_tile.feeds.toml, the tile's supply feed points, from the top's grid |
 | `make check-scan`, `check-xprop`, `check-flat`, `check-util`, `check-vt` | the project's own checks in scripts/ |
 
 A stage reruns when the content of its inputs changes, not their dates.
