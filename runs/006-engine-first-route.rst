@@ -47,8 +47,9 @@ Global routing used 7.6% of the resources on M2 to M7 with no overflow. The
 first pass of detailed routing took 50 minutes on eight threads and 21 GB.
 
 Detailed routing had not converged when this record was written. After its
-first pass it left 9,659 markers, most of them end-of-line keep-out, shorts
-and spacing on M2 and M3, and the second pass was at 7,047 after 30 minutes.
+first pass (52 minutes) it left 9,659 markers, most of them end-of-line
+keep-out, shorts and spacing on M2 and M3. The second pass (about 70 minutes)
+brought them to 1,432, and the third had started.
 
 .. code-block:: text
 

@@ -66,8 +66,9 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 - The top's detailed routing did not converge in the time available: 9,659
-  markers after its first pass, mostly on M2 and M3, probably from the hold
-  buffers packed in front of the SRAM pin edges (runs/006-engine-first-route.rst).
+  markers after its first pass and 1,432 after its second, mostly on M2 and
+  M3, probably from the hold buffers packed in front of the SRAM pin edges
+  (runs/006-engine-first-route.rst).
   GDS, the top's whole sign-off run, flat timing and the top's own checks after
   route follow it.
 - Setup at the top after repair at global route is -29.5 ps at SS on the
