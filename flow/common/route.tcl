@@ -33,7 +33,15 @@ if {[check_antennas -report_file $out_dir/reports/07_global_antennas.txt]} {
   check_placement -verbose
 }
 
+# global-route database
+# Detailed routing of the top takes hours, so the repaired global route is kept: a stopped run can start again here.
+write_db $out_dir/07_global.odb
+
 # detailed route
+# A level may route on more threads than its other stages, as the top does, whose passes take most of a session.
+if {[info exists route_threads]} {
+  set_thread_count $route_threads
+}
 detailed_route -output_drc $out_dir/reports/07_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $out_dir/reports/07_route_antennas.txt
 if {![design_is_routed -verbose]} {

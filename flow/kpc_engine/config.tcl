@@ -72,6 +72,8 @@ set hold_margin 10
 # routing and later stages
 # Signals stay on M2 to M7, under the M8 and M9 supply mesh.
 set stage_threads 8
+# Detailed routing took 52 and 77 minutes for its first two passes on eight threads (the top's first route).
+set route_threads 12
 set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
