@@ -3,6 +3,7 @@ kpc_engine_json := design.json
 kpc_engine_sdc := constraints/kpc_engine.func.sdc
 kpc_engine_floorplan_inputs := flow/kpc_engine/macros.tcl
 kpc_engine_place_inputs := flow/kpc_engine/scan_stitch.tcl
+kpc_engine_cts_inputs := flow/kpc_engine/clock_procs.tcl flow/kpc_engine/sram_clocks.tcl
 # the top's stages follow the content of the tile's views
 kpc_engine_views := $(foreach view,kpc_tile.lef kpc_tile_SS.lib kpc_tile_TT.lib kpc_tile_FF.lib,\
   $(or $(TILE_VIEWS),build/kpc_tile/abstract)/$(view))

@@ -2,6 +2,7 @@ source flow/common/session.tcl
 source flow/common/corners.tcl
 set_thread_count $stage_threads
 open_corners 05_place {SS FF}
+source flow/kpc_engine/clock_procs.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
@@ -27,47 +28,8 @@ utl::info FLW 86 "$dead buffers without loads removed"
 # Each gate is therefore copied once for every group of up to gate_fanout of its registers, and each copy stands
 # among its group. Every gated register then sits one gate below a leaf of the tree, as an ungated one sits one
 # buffer below it.
-proc iterm_point {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lassign [iterm_point $sink] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed {}
-  foreach sink $sinks {
-    lappend keyed [list [lindex [iterm_point $sink] $axis] $sink]
-  }
-  set sorted {}
-  foreach pair [lsort -real -index 0 $keyed] {
-    lappend sorted [lindex $pair 1]
-  }
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
-}
 
-proc group_centre {sinks} {
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    lassign [iterm_point $sink] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
-}
 
 set gate_fanout 16
 set gates 0
@@ -112,22 +74,36 @@ global_connect
 detailed_placement -max_displacement $max_displacement
 utl::info FLW 110 "$gates clock gates with more than $gate_fanout registers, $copies copies added"
 
-# tile clock pins off the net
-# The builder puts macros on a tree of its own together with the clock gates, and balances it to their pins. That
-# suits the SRAMs, whose clock should lead the registers' by about a gate's delay for their 50 ps of hold. A tile's
-# pin, however, is due a whole tile insertion delay ahead, so the tiles join afterwards on branches of their own.
+# tile and SRAM clock pins off the net
+# The builder puts macros on a tree of its own together with the clock gates and balances it to their pins. A tile's
+# pin, however, is due a whole tile insertion delay ahead, so the tiles join afterwards on branches of their own. The
+# SRAMs join the register tree afterwards: on the builder's macro tree their arrivals spread over 114 ps, and the
+# routed wire to one of them made it 159 ps late at FF (the top's first route).
 set macro_clock_pins {}
+set sram_clock_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "kpc_tile"} continue
-  set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getName] ne $clock_port} {
-    utl::error FLW 100 "[$inst getName]/clk is not on $clock_port"
+  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] eq "kpc_tile"} {
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne $clock_port} {
+      utl::error FLW 100 "[$inst getName]/clk is not on $clock_port"
+    }
+    $iterm disconnect
+    dict set macro_clock_pins [$inst getName] [list $iterm]
+    continue
   }
-  $iterm disconnect
-  dict set macro_clock_pins [$inst getName] [list $iterm]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne $clock_port} {
+      utl::error FLW 117 "[$inst getName]/[[$iterm getMTerm] getName] is not on $clock_port"
+    }
+    $iterm disconnect
+    lappend sram_clock_pins $iterm
+  }
 }
-utl::info FLW 101 "clock pins of [dict size $macro_clock_pins] tiles taken off $clock_port"
+utl::info FLW 101 "clock pins of [dict size $macro_clock_pins] tiles and [llength $sram_clock_pins] SRAM ports taken off $clock_port"
 
 # register tree
 repair_clock_inverters
@@ -138,60 +114,11 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-proc register_arrivals {} {
-  set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  return [lsort -real $arrivals]
-}
 
-proc report_register_arrivals {label} {
-  set arrivals [register_arrivals]
-  set count [llength $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
-  utl::info FLW 111 [format "%s: %d registers at SS, first %.1f, 5%% %.1f, mean %.1f, 95%% %.1f, last %.1f ps" \
-    $label $count [lindex $arrivals 0] [lindex $arrivals [expr {$count / 20}]] $mean \
-    [lindex $arrivals [expr {$count - 1 - $count / 20}]] [lindex $arrivals end]]
-  return $mean
-}
 set registers [report_register_arrivals "register tree"]
 
-# buffers for the hand-built branches
-proc add_buffer {master name input x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block "${name}_out"]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
 
-# a point moved out of every macro, to the nearest side
-proc outside_macros {x y} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set margin 1000
-    if {$x <= [$box xMin] - $margin || $x >= [$box xMax] + $margin} continue
-    if {$y <= [$box yMin] - $margin || $y >= [$box yMax] + $margin} continue
-    set moves [list \
-      [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
-      [list [expr {[$box xMax] + $margin - $x}] [expr {[$box xMax] + $margin}] $y] \
-      [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
-      [list [expr {[$box yMax] + $margin - $y}] $x [expr {[$box yMax] + $margin}]]]
-    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-  }
-  return [list $x $y]
-}
 
-proc pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
 
 # tile insertion delay
 # The tile's slow view gives the earliest and latest rising arrival at its registers from its clk pin, as its
@@ -314,45 +241,7 @@ while {$latest + $tile_clock_insertion > $registers + 5.0 && $root_pads < 20} {
 # chain that is as late. The pads stand beside the last buffer, in the spine in front of the tile, where each chain
 # has room of its own: stacked at the port, they spread along the channel in legalization and slowed the chains.
 # A last round follows legalization.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
 
-proc balance_tile_chains {due rounds} {
-  global tile_chains pad_buffer
-  for {set round 0} {$round < $rounds} {incr round} {
-    set changed 0
-    dict for {name chain} $tile_chains {
-      lassign $chain pin last pads
-      set error [expr {[pin_arrival $pin] - $due}]
-      set tag [string map {. _ / _} $name]
-      set input [[$last findITerm A] getNet]
-      if {$error < -12.0} {
-        lassign [iterm_point [$last findITerm A]] x y
-        set pad [add_buffer $pad_buffer "tile_clock_${tag}_pad$pads" $input $x $y]
-        [$last findITerm A] disconnect
-        [$last findITerm A] connect [[$pad findITerm Y] getNet]
-        dict set tile_chains $name [list $pin $last [expr {$pads + 1}]]
-        incr changed
-      } elseif {$error > 12.0 && $pads > 0} {
-        set pad [driver_of $input]
-        [$last findITerm A] disconnect
-        [$last findITerm A] connect [[$pad findITerm A] getNet]
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $input
-        dict set tile_chains $name [list $pin $last [expr {$pads - 1}]]
-        incr changed
-      }
-    }
-    if {!$changed} break
-    estimate_parasitics -placement
-  }
-}
 
 set due [expr {$registers - $tile_clock_insertion}]
 balance_tile_chains $due 40
@@ -369,6 +258,9 @@ foreach {name chain} $tile_chains {
   utl::info FLW 112 [format "%s: clock pin at %.1f ps with %d pads, due at %.1f ps" $name [pin_arrival $pin] \
     $pads $due]
 }
+
+# SRAM clock pins on the register tree
+source flow/kpc_engine/sram_clocks.tcl
 
 # macro clock pins against the registers
 estimate_parasitics -placement
@@ -393,11 +285,7 @@ write_db $out_dir/06_cts_tree.odb
 # setup and hold repair at both corners
 # Most hold repairs are single buffers on scan inputs between registers of different branches. The top holds few
 # cells in a large core, so repair may add buffers up to 40% of the instances rather than the default 20%.
-# Hold keeps 35 ps here rather than the level's 10. Routed clock wires to the SRAMs cost more at FF than the
-# estimate, and the first route met 614 hold misses at FF (worst -42.6 ps at an SRAM address pin) with global-route
-# parasitics, where the resizer repairs only a few buffers a pass.
-set cts_hold_margin 35
-repair_timing -setup_margin $setup_margin -hold_margin $cts_hold_margin -repair_tns 100 -max_buffer_percent 40
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 40
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 

@@ -1,0 +1,97 @@
+# SRAM clock pins on the register tree
+# Sourced by flow/kpc_engine/cts.tcl once the register tree is built and the tiles have joined, with the SRAM clock
+# pins off the clock net in sram_clock_pins.
+#
+# Each SRAM clock pin gets a buffer of its own beside it, so that its routed wire is short, fed from a net of the
+# register tree near the SRAM whose arrival lets the pin lead the registers by sram_lead. The lead covers part of
+# the SRAMs' 50 ps hold time at their inputs, and their read paths start that much earlier. Fed from inside the tree,
+# the pin shares most of its clock path with the registers, so on-chip variation counts only on its last buffers.
+# A leaf net arrives with the registers, so the pins hang from nets one or two levels above the leaves, at the
+# point of the net nearest to the SRAM; pads ahead of the pin buffer take up a lead that is too large.
+set sram_lead 30.0
+set sram_buffer BUFx12f_ASAP7_75t_L
+# a pin buffer, in ps at SS, and the wire's delay per um. A pin takes 25 fF, on which a BUFx4 took 67 ps at SS.
+set sram_buffer_delay 40.0
+set sram_wire_delay 0.2
+
+estimate_parasitics -placement
+set registers [report_register_arrivals "registers before the SRAMs join"]
+set sram_due [expr {$registers - $sram_lead}]
+
+# tree nets: the point and arrival of every pin on them
+# Only nets of the ungated tree qualify, whose names end in the clock's own: a net below a clock gate would stop the
+# SRAM with the gate's registers.
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst getFirstOutput]
+  set net [$output getNet]
+  if {$net eq "NULL" || ![regexp "^clknet_.*_${clock_port}(_regs)?\$" [$net getName]]} continue
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [concat [iterm_point $iterm] [pin_arrival $iterm]]
+  }
+  lappend tree_nets [list $net $points]
+}
+utl::info FLW 118 "[llength $tree_nets] ungated tree nets to feed the SRAM clock pins from"
+
+set sram_index 0
+foreach iterm $sram_clock_pins {
+  set inst [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  lassign [outside_macros [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] x y
+  # the nearest net that is not late, with an early net counted as further away by the pads that it needs
+  set best ""
+  set best_cost 1e18
+  foreach entry $tree_nets {
+    lassign $entry net points
+    foreach point $points {
+      lassign $point px py arrival
+      set distance [expr {(abs($px - $x) + abs($py - $y)) / $units}]
+      set early [expr {$sram_due - $arrival - $sram_buffer_delay - $sram_wire_delay * $distance}]
+      if {$early < -5.0} continue
+      set cost [expr {$distance + 2.0 * $early}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+        set best_distance $distance
+        set best_arrival $arrival
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 120 "no tree net arrives early enough for [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  set buffer [add_buffer $sram_buffer "sram_clock_$sram_index" $best $x $y]
+  $iterm connect [[$buffer findITerm Y] getNet]
+  # pads ahead of the pin buffer while the pin is early, each kept only if it brings the pin nearer its due time
+  set pads 0
+  estimate_parasitics -placement
+  set arrival [pin_arrival $iterm]
+  while {$arrival < $sram_due - 8.0 && $pads < 8} {
+    set pad [add_buffer $pad_buffer "sram_clock_${sram_index}_pad$pads" $best $x $y]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$pad findITerm Y] getNet]
+    estimate_parasitics -placement
+    set padded [pin_arrival $iterm]
+    if {abs($padded - $sram_due) >= abs($arrival - $sram_due)} {
+      set pad_net [[$pad findITerm Y] getNet]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $best
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      estimate_parasitics -placement
+      break
+    }
+    set buffer $pad
+    set arrival $padded
+    incr pads
+  }
+  utl::info FLW 119 [format "%s/%s: fed from %s, %.1f ps at %.0f um, with %d pads, clock at %.1f ps, due at %.1f ps" \
+    [$inst getName] [[$iterm getMTerm] getName] [$best getName] $best_arrival $best_distance $pads \
+    [pin_arrival $iterm] $sram_due]
+  incr sram_index
+}
+global_connect
+detailed_placement -max_displacement $max_displacement
