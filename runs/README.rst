@@ -137,5 +137,23 @@ is linked from the first column.
      - 0
      -
      -
+   * - :doc:`007-engine-sram-clock-pins`, second route rerun on 12 threads
+     - kpc_engine
+     - 07_route, stopped in the second detailed-route pass (5,348 markers at 60%)
+     - -29.5
+     - -564.3
+     - 2.4
+     - 0
+     -
+     - 6206.6
+   * - :doc:`007-engine-sram-clock-pins`, SRAM clock pins on the register tree
+     - kpc_engine
+     - 07_route, after repair at global route
+     - 1.1
+     - 0
+     - -1.7
+     - 0
+     -
+     - 5320.6
 
 The sign-off figures that the record check compares are in ``signoff.csv``.
