@@ -59,3 +59,9 @@ own-checks: signoff-engine
 tile-feeds: build/kpc_engine/04_pdn.odb
 	openroad -python -no_splash -exit flow/kpc_engine/tile_feeds.py build/kpc_engine/04_pdn.odb u_tile0 \
 	  signoff/kpc_tile.feeds.toml
+
+# routed pictures for the README, drawn from each level's final GDS
+.PHONY: pictures
+pictures:
+	$${PYTHON_EXE:-python3} flow/common/layout_image.py build/kpc_tile/08_final.gds doc/images/kpc_tile_final.png 900
+	$${PYTHON_EXE:-python3} flow/common/layout_image.py build/kpc_engine/08_final.gds doc/images/kpc_engine_final.png 900
