@@ -68,6 +68,10 @@ set db [ord::get_db]
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$inst getMaster] getName] -> stem tag]} continue
+  # Cells that drive the clock tree keep their flavor. They have no data slack, and at the top, whose tree is LVT,
+  # swapping them moved the registers' clocks and cost 39 ps of hold at SS.
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
   set twin [$db findMaster ${stem}R]
   if {$twin eq "NULL"} continue
   set slack [swap_slack $inst]
