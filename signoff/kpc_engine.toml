@@ -180,12 +180,12 @@ reason = "reset pins, each sampled by a synchronizer in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_level", "done_level"]
+from = ["request_level_reg", "done_level_reg"]
 reason = "register port handshake levels, each crossing through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["access_write", "access_address", "access_wdata", "access_rdata"]
+from = ["access_write_reg", "access_address[*]_reg", "access_wdata[*]_reg", "access_rdata[*]_reg"]
 reason = "register port access and read data, held stable while the handshake levels cross"
 
 [[inserted]]

@@ -9,16 +9,23 @@ set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
 # buffers without loads
+# Removal repeats until none is left, since a chain of them on an unused SRAM output empties from its end: one pass
+# left five buffers with neither driver nor load.
 set dead 0
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set net [[$inst getFirstOutput] getNet]
-  if {$net ne "NULL"} {
-    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
-    odb::dbNet_destroy $net
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net ne "NULL"} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+    incr removed
   }
-  odb::dbInst_destroy $inst
-  incr dead
+  incr dead $removed
 }
 utl::info FLW 86 "$dead buffers without loads removed"
 

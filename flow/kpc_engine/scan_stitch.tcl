@@ -110,6 +110,11 @@ proc detach {term} {
   set net [$term getNet]
   if {$net eq "NULL"} return
   $term disconnect
+  # A net that keeps its other pins would keep the port's name too, and the written netlist would join it to the port
+  # again: chain 8's port shared its net with the tie that holds the coordinate memory's unused write data low.
+  if {[$net getName] eq [$term getName]} {
+    $net rename "[string map {[ _ ] {}} [$net getName]]_detached"
+  }
   set loads [llength [$net getBTerms]]
   set ties {}
   foreach iterm [$net getITerms] {
