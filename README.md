@@ -7,9 +7,9 @@ table, aggregates 64 INT8 channels, requantizes them, multiplies them by a
 per-layer weight set and returns 32 INT32 channels, one point every 256 cycles.
 The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
 (8 input channels and 16 matrix lanes each) and 17 SRAM macros. The tile is
-signed off (SIGNOFF PASS); the engine as a whole is not, because the top level
-is placed and has a converging clock tree and a clean global route, but its
-detailed routing has not yet converged.
+signed off (SIGNOFF PASS); the engine as a whole is not. The top is routed to
+GDS with no router markers, and its first whole sign-off run gives SIGNOFF
+FAIL (runs/008-engine-first-signoff.rst, misses in signoff/pending).
 
 ![placed top level](doc/images/kpc_engine_place.png)
 
@@ -65,15 +65,12 @@ Closed:
   routing has no overflow.
 
 Open (each with its figure in signoff/pending):
-- The top's detailed routing did not converge in the time available: 9,659
-  markers after its first pass and 1,432 after its second, mostly on M2 and
-  M3, probably from the hold buffers packed in front of the SRAM pin edges
-  (runs/006-engine-first-route.rst).
-  GDS, the top's whole sign-off run, flat timing and the top's own checks after
-  route follow it.
-- Setup at the top after repair at global route is -29.5 ps at SS on the
-  coordinate memory's read path into the correlation unit.
-- The scan stitch ends chain 1 about 250 um from its output pin.
+- The top's first whole sign-off run (runs/008-engine-first-signoff.rst):
+  hold -16.6 ps at FF on 37 endpoints, IR drop 3.29% against 2.2%, slew on 14
+  pins, a net-name fault at chain 8's port and five dead buffers (both fixed
+  in the scripts, not yet rebuilt), gate simulation stopped by a tile
+  assertion at power-up, and register merging that the RTL proof cannot pair.
+- Flat timing of the routed top was not run.
 - The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
   and any value other than 16 stops elaboration.
 - Two mutants survive that no legal input can reach: a feature memory's
