@@ -10,7 +10,8 @@ FLOW_INPUTS_floorplan := flow/common/scan_replace.tcl
 FLOW_INPUTS_place := flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/image.py
 FLOW_INPUTS_cts := flow/common/corners.tcl
 FLOW_INPUTS_route := flow/common/corners.tcl
-FLOW_INPUTS_final := flow/common/corners.tcl flow/common/vt_recover.tcl
+FLOW_INPUTS_final := flow/common/corners.tcl flow/common/vt_recover.tcl flow/common/final_views.tcl
+FLOW_INPUTS_eco := flow/common/corners.tcl flow/common/final_views.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -72,6 +73,7 @@ $$(eval $$(call flow_stage,$(1),05,place,build/$(1)/04_pdn.odb,build/$(1)/stamps
 $$(eval $$(call flow_stage,$(1),06,cts,build/$(1)/05_place.odb,build/$(1)/stamps/05_place))
 $$(eval $$(call flow_stage,$(1),07,route,build/$(1)/06_cts.odb,build/$(1)/stamps/06_cts))
 $$(eval $$(call flow_stage,$(1),08,final,build/$(1)/07_route.odb,build/$(1)/stamps/07_route))
+$$(eval $$(call flow_stage,$(1),09,eco,build/$(1)/08_final.odb,build/$(1)/stamps/08_final))
 
 # hand-off views of the final layout, one corner a session
 $(1)-abstract: build/$(1)/abstract/$(1).lef

@@ -78,6 +78,12 @@ sources.VDD = [
   ["M9", 473.96, 157.5],
   ["M9", 473.96, 202.5],
   ["M9", 473.96, 247.5],
+  ["M9", 517.16, 22.5],
+  ["M9", 517.16, 67.5],
+  ["M9", 517.16, 112.5],
+  ["M9", 517.16, 157.5],
+  ["M9", 517.16, 202.5],
+  ["M9", 517.16, 247.5],
 ]
 sources.VSS = [
   ["M9", 47.36, 22.5],

@@ -90,3 +90,9 @@ if {[info exists ::env(TILE_GDS)]} {
   set macro_gds [list build/kpc_tile/08_final.gds]
 }
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
+
+# routed ECO
+# Hold at the fast corner read 2.6 ps worse in sign-off than in the final stage (the top's first whole run), so the
+# ECO repairs to 15 ps. The reset synchronizer's clock pins were 82 ps against the 60 ps clock slew limit.
+set eco_hold_margin 15
+set eco_clock_pins {u_reset_sync.s1_reg/CLK u_reset_sync.s2_reg/CLK}

@@ -123,9 +123,19 @@ module kpc_tile_aggregate (
   end
 
   // port to accumulator in two cycles
+`ifndef SYNTHESIS
+  // At the top the reset pin comes from a flip-flop, which can power up high before any reset has arrived, so the
+  // check waits for the first reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) reset_seen <= 1'b1;
+  end
+
   accumulate_latency : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !reset_seen)
     accumulate_valid == ($past(agg_valid, 2) && $past(reset_n, 2) && $past(reset_n, 1))
   );
+`endif
 
 endmodule
