@@ -69,9 +69,19 @@ module kpc_tile_drain #(
   end
 
   // a copy must not land between the first and the last read of a drain
+`ifndef SYNTHESIS
+  // At the top the reset pin comes from a flip-flop, which can power up high before any reset has arrived, so the
+  // check waits for the first reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) reset_seen <= 1'b1;
+  end
+
   buffer_stable_during_drain : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !reset_seen)
     !(copy && (start || (index != 5'd0 && index != 5'd31)))
   );
+`endif
 
 endmodule
