@@ -107,3 +107,16 @@ proc check_legal_placement {} {
   }
   check_placement -verbose
 }
+
+# detailed route, with every net routed and the router's markers counted into the log
+proc check_detailed_route {name} {
+  global out_dir
+  detailed_route -output_drc $out_dir/reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 90 "nets are left unrouted"
+  }
+  set channel [open $out_dir/reports/${name}_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  utl::info FLW 91 "$name: $markers router markers"
+}

@@ -83,15 +83,8 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/09_eco_co
 if {[info exists route_threads]} {
   set_thread_count $route_threads
 }
-detailed_route -output_drc $out_dir/reports/09_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_detailed_route 09_eco
 set_thread_count $stage_threads
-if {![design_is_routed -verbose]} {
-  utl::error FLW 90 "nets are left unrouted"
-}
-set channel [open $out_dir/reports/09_eco_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $channel]]
-close $channel
-utl::info FLW 91 "09_eco: $markers router markers"
 
 filler_placement $fill_cells
 check_placement -verbose

@@ -42,15 +42,8 @@ write_db $out_dir/07_global.odb
 if {[info exists route_threads]} {
   set_thread_count $route_threads
 }
-detailed_route -output_drc $out_dir/reports/07_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_detailed_route 07_route
 check_antennas -report_file $out_dir/reports/07_route_antennas.txt
-if {![design_is_routed -verbose]} {
-  utl::error FLW 90 "nets are left unrouted"
-}
-set channel [open $out_dir/reports/07_route_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $channel]]
-close $channel
-utl::info FLW 91 "07_route: $markers router markers"
 
 global_connect
 check_supply_connections

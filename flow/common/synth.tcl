@@ -39,6 +39,13 @@ foreach {module parameter} $synth_block_params {
   setparam -unset $parameter t:$module
 }
 
+# Equal registers, such as a pipeline stage that each column repeats, stay apart where a level asks for it, so that
+# each keeps its RTL name and its own place in the floorplan. The mark comes off once the flip-flops are mapped, and
+# mapped cells are never merged.
+if {$synth_keep_registers} {
+  setattr -set keep 1 t:\$*dff*
+}
+
 # generic synthesis
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -flatten -top $design_name -run :fine -extra-map $kogge_stone
@@ -64,6 +71,9 @@ foreach pattern $synth_dont_use_cells {
 }
 set seq_lib [lindex [cell_libs SS RVT] end]
 dfflibmap -liberty $seq_lib {*}$dont_use_args
+if {$synth_keep_registers} {
+  setattr -unset keep t:*DFF*
+}
 opt
 setundef -zero
 

@@ -12,6 +12,9 @@ set synth_args {}
 set synth_abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
 # The full-adder map gives ripple carries, which the correlation and reduction adders cannot afford, so ABC maps them.
 set synth_adder_map 0
+# The four spine columns repeat the pipeline registers that feed them, and flat synthesis would merge them into one
+# copy that drives every column.
+set synth_keep_registers 1
 
 # hardened tile views
 # They come from the tile's abstract target, or from TILE_VIEWS where another set is wanted.

@@ -1,7 +1,8 @@
 # scan chains by location
 # Chains 0 to 7 are in the clk domain. Each takes an equal share of the top's clk flip-flops, from the spine quarter
-# next to its tile, and threads that tile's own chain halfway: scan_in[t], flip-flops, tile t, flip-flops,
-# scan_out[t]. Chain 8 holds the cfg_clk flip-flops. Within a share the chain snakes through bands of eight rows.
+# next to its tile, after that tile's own chain: scan_in[t], tile t, flip-flops, scan_out[t]. The tile's scan input
+# so stays on the port, as in the RTL, and the proof of the netlist against the RTL can pair it. Chain 8 holds the
+# cfg_clk flip-flops. Within a share the chain snakes through bands of eight rows.
 # SDFH has only QN, so every stage inverts.
 
 set block [ord::get_db_block]
@@ -231,8 +232,7 @@ if {[llength $tiles] != 8} {
 
 # shares of the clk flip-flops
 # Four equal groups from west to east follow the columns, and each splits into a north half for the upper tile and
-# a south half for the lower one. The west part of a share runs from the scan pins on the north edge down to the tile,
-# and the east part comes back up, so that neither port of the chain is far from its flip-flop.
+# a south half for the lower one. A share runs from the tile up to the scan pins on the north edge.
 proc by_coordinate {insts index} {
   set entries [lmap inst $insts {list [lindex [$inst getLocation] $index] $inst}]
   return [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
@@ -245,11 +245,8 @@ for {set column 0} {$column < 4} {incr column} {
   set by_y [lreverse [by_coordinate $group 1]]
   set half [expr {[llength $by_y] / 2}]
   foreach chain [list [expr {2 * $column}] [expr {2 * $column + 1}]] share [list [lrange $by_y 0 [expr {$half - 1}]] [lrange $by_y $half end]] {
-    set share [by_coordinate $share 0]
-    set middle [expr {[llength $share] / 2}]
-    set before [with_synchronizers [snake [lrange $share 0 [expr {$middle - 1}]]]]
-    set after [with_synchronizers [snake [lrange $share $middle end] 1]]
-    set length [stitch $chain $before [lindex $tiles $chain] $after]
+    set after [with_synchronizers [snake $share 1]]
+    set length [stitch $chain {} [lindex $tiles $chain] $after]
     utl::info FLW 83 "scan chain $chain: $length flip-flops and tile [[lindex $tiles $chain] getName]"
   }
 }

@@ -13,6 +13,7 @@ set synth_args {}
 # to spare for 6% more area.
 set synth_abc_script $::env(FLOW_HOME)/scripts/abc_area.script
 set synth_adder_map 0
+set synth_keep_registers 0
 
 # floorplan
 set core_utilization 0.58
