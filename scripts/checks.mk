@@ -1,7 +1,7 @@
 CHECK_LEVELS := kpc_tile kpc_engine
 LEVEL ?= kpc_tile
-CHECK_STAGE ?= 08_final
-CHECK_TILE_STAGE ?= $(CHECK_STAGE)
+CHECK_STAGE ?= $(FINAL_STAGE_$(LEVEL))
+CHECK_TILE_STAGE ?= $(FINAL_STAGE_kpc_tile)
 CHECK_DIR := build/checks
 CHECK_OPENROAD := openroad -exit -no_splash -threads 4
 CHECK_MACRO_MODELS := $(wildcard $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),macros/$(macro).v))
