@@ -155,5 +155,23 @@ is linked from the first column.
      - 0
      -
      - 5320.6
+   * - :doc:`008-engine-first-signoff`, first whole sign-off run
+     - kpc_engine
+     - 08_final, SIGNOFF FAIL
+     - 0.8
+     - 0
+     - -16.6
+     - 0
+     - 0
+     - 5320.6
+   * - :doc:`009-engine-eco-and-fixes`, routed ECO
+     - kpc_engine
+     - 09_eco, stopped in the second detailed-route pass (3,435 markers after the first)
+     - 0.8
+     - 0
+     - -14.0
+     - 0
+     - 3435
+     -
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

@@ -80,6 +80,10 @@ dict for {name net} $touched {
 utl::info FLW 96 "ECO: $changed cells new, moved or resized, [dict size $touched] nets to route again"
 
 global_route -end_incremental -congestion_report_file $out_dir/reports/09_eco_congestion.rpt
+
+# The top's incremental detailed route took 44 minutes for its first pass alone, so the repaired database is kept:
+# a stopped run can start again here.
+write_db $out_dir/09_eco_global.odb
 if {[info exists route_threads]} {
   set_thread_count $route_threads
 }

@@ -22,20 +22,20 @@ at the east end. `doc/images/kpc_tile_place.png` shows the placed tile.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 937.5 ps at SS, 5% OCV, 28 ps setup uncertainty | tile routed and extracted: setup +10.5 ps at SS, hold +6.8 ps at FF; top after repair at global route: setup -29.5 ps at SS, hold +2.4 ps at FF (open) | tile: `signoff run signoff/kpc_tile.toml` (runs/005-tile-growth-allowance.rst); top: `make kpc_engine-route` (runs/006-engine-first-route.rst) |
+| clock | 937.5 ps at SS, 5% OCV, 28 ps setup uncertainty | tile routed and extracted: setup +10.5 ps at SS, hold +6.8 ps at FF; top routed: setup +0.8 ps at SS in the final stage, hold -16.6 ps at FF in sign-off (open) | tile: runs/005-tile-growth-allowance.rst; top: runs/008-engine-first-signoff.rst |
 | throughput | one point in 256 cycles | 256 cycles per point, 16 lanes | bench run `test=workload` |
 | lanes | 12 to 16 | 16 | first tile synthesis |
 | tile size | about 27,000 cells | 26,093 synthesized, 28,649 placed | `make kpc_tile-synth`, `make kpc_tile-final` |
-| top's own logic | about 17,000 cells | 22,996 synthesized, 44,053 after the clock tree (15,645 of them hold buffers) | `make kpc_engine-synth`, `make kpc_engine-cts` |
-| whole engine | about 233,000 placed cells and 17 macros | 273,245 cells (8 x 28,649 + 44,053) and 17 macros, before routing of the top | as above |
+| top's own logic | about 17,000 cells | 22,996 synthesized, 32,620 routed (3,914 hold buffers from the tree stage) | `make kpc_engine-synth`, runs/008-engine-first-signoff.rst |
+| whole engine | about 233,000 placed cells and 17 macros | 261,812 cells routed (8 x 28,649 + 32,620) and 17 macros | as above |
 | tile utilization | 58% | 54.8% placed, 58.5% routed | flow/check_floorplan.py, `make check-util LEVEL=kpc_tile` |
-| top utilization | 52% with macros and tile footprints | 52.6% placed, core 527.9 x 263.8 um; not measured after route | flow/check_floorplan.py on the placed top |
-| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.26%, fed at the top's 110 VDD and 121 VSS vias; top not run | tile sign-off run |
-| Vt mix after route | SLVT at most 25%, RVT at least 35% | tile 96.2% RVT, 2.4% SLVT; top not routed | tile sign-off run, `make check-vt` |
+| top utilization | 52% with macros and tile footprints | 52.6% placed, 53.2% routed, core 527.9 x 263.8 um | flow/check_floorplan.py, `make check-util LEVEL=kpc_engine` (runs 008) |
+| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.26%, fed at the top's 110 VDD and 121 VSS vias; top 3.11% VDD, 2.51% VSS (open) | tile sign-off run; top: `signoff run --only ir` (runs/009-engine-eco-and-fixes.rst) |
+| Vt mix after route | SLVT at most 25%, RVT at least 35% | tile 96.2% RVT, 2.4% SLVT; top 90.7% RVT, 3.5% SLVT | tile sign-off run, `make check-vt` (runs 008) |
 | TT leakage | before and after recovery | tile 16.90 uW before, 14.10 uW after | build/kpc_tile/logs/08_final.log |
 | DRC and LVS | clean | tile: 0 DRC markers beyond stock, LVS clean | tile sign-off run |
-| sign-off | SIGNOFF PASS at every level | tile PASS; top not run (no routed top) | runs/005-tile-growth-allowance.rst |
-| own checks | scan shift, four-state reset, flat timing | tile scan 1 of 1 chain, 3,301 flip-flops; no unknown control output after reset; top scan 9 of 9 chains on the placed top only; flat timing not run (no routed top) | `make check-scan`, `check-xprop` |
+| sign-off | SIGNOFF PASS at every level | tile PASS; top SIGNOFF FAIL on its first whole run, 19 checks passed | runs/005-tile-growth-allowance.rst, runs/008-engine-first-signoff.rst |
+| own checks | scan shift, four-state reset, flat timing | tile scan 1 of 1 chain, 3,301 flip-flops; no unknown control output after reset; top scan 9 of 9 chains, 31,868 flip-flops on the routed top; flat timing of the routed top with its tiles: shift SS passes, func SS setup -27.3 ps, func FF hold -16.8 ps, shift FF hold -4.9 ps (open) | `make check-scan`, `check-xprop`, `make -j4 check-flat` (runs 008, 009) |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches | `signoff run --only coverage` |
 
@@ -44,10 +44,12 @@ Figures that rest on the SRAM macros use the kit's typical-only views with a
 
 ## Status
 
-RTL freeze is declared at commit 674e3d9, the last change to rtl/ (a start
-is dropped while a weight load is in progress, review case DR-13). Later RTL
-changes need a reason from a report, a review or a failing test. Coverage and
-mutants run in CI.
+RTL freeze is declared at commit 674e3d9 (a start is dropped while a weight
+load is in progress, review case DR-13). Later RTL changes need a reason from
+a report, a review or a failing test. Since the freeze, 9ba0dae and ab00e9c
+made the tile's two assertions wait for the first reset, because the top's
+gate simulation failed at power-up (runs/009-engine-eco-and-fixes.rst); the
+tile's netlist is unchanged. Coverage and mutants run in CI.
 
 Closed:
 - The specification (doc/), the bit-exact model, the full RTL at mission size
@@ -65,12 +67,25 @@ Closed:
   routing has no overflow.
 
 Open (each with its figure in signoff/pending):
-- The top's first whole sign-off run (runs/008-engine-first-signoff.rst):
-  hold -16.6 ps at FF on 37 endpoints, IR drop 3.29% against 2.2%, slew on 14
-  pins, a net-name fault at chain 8's port and five dead buffers (both fixed
-  in the scripts, not yet rebuilt), gate simulation stopped by a tile
-  assertion at power-up, and register merging that the RTL proof cannot pair.
-- Flat timing of the routed top was not run.
+- The top's first whole sign-off run (runs/008-engine-first-signoff.rst)
+  left hold -16.6 ps at FF on 37 endpoints, slew on 14 pins, clock slew on
+  two synchronizer pins, IR drop, a net-name fault at chain 8's port, five
+  dead buffers, and register merging that the RTL proof cannot pair.
+- Since then (runs/009-engine-eco-and-fixes.rst): a routed ECO stage
+  (`make kpc_engine-eco`) repairs hold to 15 ps and slew on the final
+  database, but its detailed route needed over 44 minutes a pass and was
+  stopped in the second, so the top's signed-off files point at a database
+  that is not built yet; gate simulation of the synthesized top passes 12 of 12 runs;
+  with all 72 VDD feed points the drop is 3.11% on VDD and 2.51% on VSS,
+  against 2.2%; top synthesis keeps the column registers apart and each chain
+  enters its tile first. The synthesis, scan and chain 8 fixes are in the
+  scripts but not yet rebuilt, and no whole top run has been made since.
+- The memories draw 6.5 mW (128x64) and 4.3 mW (256x128) each in the power
+  analysis, from the kit's views, against the requirements' 0.6 and 1.2 mW,
+  and the grid over them has one M5 strap a rail.
+- Flat timing of the routed top with its tiles misses hold at FF (-16.8 ps
+  func, -4.9 ps shift) and setup at SS on input ports (-27.3 ps), which the
+  top's own sign-off run does not show and which is not yet explained.
 - The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
   and any value other than 16 stops elaboration.
 - Two mutants survive that no legal input can reach: a feature memory's
