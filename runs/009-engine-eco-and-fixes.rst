@@ -124,4 +124,14 @@ clock latency and captured with 464.6 ps; the cause is not yet found.
 Tile sign-off after the assertion change
 ----------------------------------------
 
-TILE_RESULT
+``signoff run signoff/kpc_tile.toml -j 3`` on commit 2241b50, with the tile's
+databases unchanged: SIGNOFF PASS, 27 checks passed (gatesim 16 of 16, bench
+11 of 11, mutants 2 of 2, slack 30 of 30, ir 2 of 2, drc and lvs clean).
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kpc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Not run in this session: a whole sign-off run of the top, and its scan,
+utilization and Vt checks (the database did not change).

@@ -105,7 +105,9 @@ OpenROAD flow's ASAP7 platform at `$FLOW_HOME/platforms/asap7`, used in place.
 
 ## Use
 
-The test command is `make ci` (run by `.ci/run`).
+The test command is `make ci` (run by `.ci/run`). On a clean clone of
+commit 0eff7bf with an empty HOME it passed in 26 minutes, while other runs
+shared the machine.
 
 | command | what it does |
 |---|---|
