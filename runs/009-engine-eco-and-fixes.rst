@@ -68,8 +68,20 @@ the keep mark goes on every flip-flop before generic synthesis and comes off
 after mapping, so dead flip-flops are still removed. The top's netlist has
 5,597 flip-flops for 5,460, and ``column_agg_weight`` has 64 registers
 for 16. Each top chain now enters its tile first, so that the tile's scan
-input stays on the ``scan_in`` port as in the RTL. Neither change is rebuilt
-yet: the ECO below runs on the database of runs 008.
+input stays on the ``scan_in`` port as in the RTL. The ECO below runs on the
+database of runs 008. At the end of the session ``make kpc_engine-place`` on
+2241b50 rebuilt the top through placement with both changes:
+
+.. code-block:: text
+
+   [INFO FLW-0083] scan chain 0: 688 flip-flops and tile u_tile0
+   ...
+   [INFO FLW-0083] scan chain 7: 689 flip-flops and tile u_tile7
+   [INFO FLW-0083] scan chain 8: 89 flip-flops
+   [INFO FLW-0061] 05_place: 42388 cells, 4601.3 um2 of cells in 139369.8 um2 of core, 3.3% utilization
+   [INFO FLW-0060] 05_place: WNS -0.7 ps, TNS -0.8 ps, worst hold 17.2 ps
+
+The tree, route and final stages of this netlist are not run yet.
 
 Routed ECO stage
 ----------------

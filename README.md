@@ -78,8 +78,9 @@ Open (each with its figure in signoff/pending):
   that is not built yet; gate simulation of the synthesized top passes 12 of 12 runs;
   with all 72 VDD feed points the drop is 3.11% on VDD and 2.51% on VSS,
   against 2.2%; top synthesis keeps the column registers apart and each chain
-  enters its tile first. The synthesis, scan and chain 8 fixes are in the
-  scripts but not yet rebuilt, and no whole top run has been made since.
+  enters its tile first. The synthesis, scan and chain 8 fixes are rebuilt
+  through placement only (setup -0.7 ps there), and no whole top run has
+  been made since.
 - The memories draw 6.5 mW (128x64) and 4.3 mW (256x128) each in the power
   analysis, from the kit's views, against the requirements' 0.6 and 1.2 mW,
   and the grid over them has one M5 strap a rail.
