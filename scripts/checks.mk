@@ -44,7 +44,8 @@ check-flat: $(foreach run,$(FLAT_RUNS),$(CHECK_DIR)/flat/$(run).log)
 $(CHECK_DIR)/flat/%.log: check-always
 	@mkdir -p $(CHECK_DIR)/flat
 	@echo "flat timing: $*"
-	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	@mkdir -p $(CHECK_DIR)/flat/$*
+	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) FLAT_WORK=$(CHECK_DIR)/flat/$* \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  TOP_SPEF=$(call flat_spef,kpc_engine,$(word 2,$(subst _, ,$*))) \
 	  TILE_SPEF=$(call flat_spef,kpc_tile,$(word 2,$(subst _, ,$*))) \

@@ -103,8 +103,53 @@ for mode in config.get("mode", []):
     read_parasitics
     set ::clock_tree_built 1
   }
+
+  # port budgets from the top's own registers
+  # At the top each tile is a block, so the port budgets count from the mean clock arrival at the top's registers.
+  # Flat, the tiles' registers would join that mean: it moved from 464.6 to 580.9 ps at SS, which shifted every
+  # input by 116 ps. Each SDC is read through a copy that drops the tiles' registers from the mean.
+  proc top_registers_only {} {
+    global tiles
+    catch {rename ::clock_arrival::every_latency {}}
+    rename ::clock_arrival::latencies ::clock_arrival::every_latency
+    set prefixes {}
+    foreach instance $tiles {
+      lappend prefixes "[get_full_name $instance]/"
+    }
+    proc ::clock_arrival::latencies {{skip {}}} [string map [list PREFIXES [list $prefixes]] {
+      set found {}
+      dict for {clock pins} [every_latency $skip] {
+        dict for {pin corners} $pins {
+          set name [sta::get_full_name $pin]
+          set inside 0
+          foreach prefix PREFIXES {
+            if {[string first $prefix $name] == 0} {
+              set inside 1
+            }
+          }
+          if {!$inside} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }]
+  }
+  set budgets 0
   foreach path $sdc_files {
-    read_sdc $path
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    incr budgets [regsub -all -line {^source /opt/signoff/sdc.tcl$} $text "&\ntop_registers_only" text]
+    set copy [file join $::env(FLAT_WORK) [file tail $path]]
+    set handle [open $copy w]
+    puts $handle $text
+    close $handle
+    read_sdc $copy
+  }
+  if {!$budgets} {
+    puts "flat timing: no SDC of mode $mode sources the port budget procedures"
+    finish error FAIL
   }
   if {$with_parasitics} {
     read_parasitics

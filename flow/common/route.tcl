@@ -14,6 +14,11 @@ report_corners 07_global
 
 # repair with global-route parasitics
 repair_design
+# A level may repair hold with a wider margin here than after the tree, for what legalization and detailed routing
+# take back.
+if {[info exists route_hold_margin]} {
+  set hold_margin $route_hold_margin
+}
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 global_route -start_incremental
 # A level whose repair buffers can land over a macro widens the legalizer's window.

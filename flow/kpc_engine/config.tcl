@@ -71,6 +71,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # Setup keeps 20 ps for the move back to RVT and for the step from estimated to extracted wires.
 set setup_margin 20
 set hold_margin 10
+# After global routing, hold at FF read +6.2 ps on wgt_data[97] in the repair's own report, and -14.1 ps once
+# routed and extracted (the top's first route): legalization, the incremental global route and the routed clock
+# wires took about 20 ps. The repair there keeps 30 ps.
+set route_hold_margin 30
 
 # routing and later stages
 # Signals stay on M2 to M7, under the M8 and M9 supply mesh.

@@ -115,6 +115,39 @@ utl::info FLW 101 "clock pins of [dict size $macro_clock_pins] tiles and [llengt
 # register tree
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+
+# registers on the tree's trunk
+# The builder now and then hangs a register or a clock gate straight on a net above its leaves. Such a net runs
+# across a quarter of the core: in the top's first whole sign-off run, u_reset_sync.s1_reg sat on a level-3 net
+# whose BUFx12 gave its clock pin 82 ps of slew at TT against the limit of 60. Each such group of sinks gets a leaf
+# buffer of its own beside it.
+# Only the trunks from the clock ports count: the small trees below the clock gates are short enough, and the
+# builder's own dummy loads (clkload) stay where it put them.
+set trunk_buffers 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![regexp {^clknet_\d+_\d+_\d+_(.*?)(_regs)?$} $name -> root]} continue
+  set root_net [$block findNet $root]
+  if {$root_net eq "NULL" || ![llength [$root_net getBTerms]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match BUF* [$master getName]] || [string match clkload* [$inst getName]]} continue
+    lappend sinks $iterm
+  }
+  if {![llength $sinks]} continue
+  lassign [group_centre $sinks] x y
+  set leaf [add_buffer BUFx4_ASAP7_75t_L "trunk_leaf_$trunk_buffers" $net $x $y]
+  foreach sink $sinks {
+    utl::info FLW 121 "[[$sink getInst] getName]/[[$sink getMTerm] getName] on trunk net $name: moved to [$leaf getName]"
+    $sink disconnect
+    $sink connect [[$leaf findITerm Y] getNet]
+  }
+  incr trunk_buffers
+}
+utl::info FLW 122 "$trunk_buffers leaf buffers for sinks on trunk nets"
 detailed_placement -max_displacement $max_displacement
 
 set ::clock_tree_built 1
