@@ -63,6 +63,12 @@ tile-feeds: build/kpc_engine/04_pdn.odb
 	openroad -python -no_splash -exit flow/kpc_engine/tile_feeds.py build/kpc_engine/04_pdn.odb u_tile0 \
 	  signoff/kpc_tile.feeds.toml
 
+# the top's supply feed points, under the NPU's supply bumps
+.PHONY: bump-feeds
+bump-feeds: build/kpc_engine/04_pdn.odb
+	openroad -python -no_splash -exit flow/kpc_engine/bump_feeds.py build/kpc_engine/04_pdn.odb \
+	  signoff/kpc_engine.feeds.toml
+
 # routed pictures for the README, drawn from each level's final GDS
 .PHONY: pictures
 pictures:

@@ -117,8 +117,10 @@ of the LEF.
 
 The integration assumption is that the NPU places supply bumps over the block
 at a pitch of 45 um per rail in both directions, with the ``VSS`` array
-shifted by half a pitch in x. With the lower left corner of the block at the
-origin and the outline above, the feed points are the following:
+shifted by half a pitch in x, and that each bump lands on a pad at least
+15 um across that contacts every M9 strap of its rail passing under it. With
+the lower left corner of the block at the origin and the outline above, the
+bump centres are the following:
 
 .. list-table::
    :header-rows: 1
@@ -126,22 +128,27 @@ origin and the outline above, the feed points are the following:
    * - rail
      - x (um)
      - y (um)
-     - points
+     - bumps
+     - feed points
    * - ``VDD``
      - 22.5 + 45i, i = 0 to 11
      - 22.5 + 45j, j = 0 to 5
      - 72
+     - 828
    * - ``VSS``
      - 45 + 45i, i = 0 to 10
      - 22.5 + 45j, j = 0 to 5
      - 66
+     - 744
 
-Each feed point is taken on the M9 strap of its rail nearest to the bump.
-The straps of each rail repeat every 10.8 um, so a feed point lies at most
-5.4 um from its bump. No cell of the block is more than about 32 um from a
-feed point of each rail in the interior and about 50 um at the west edge. A
-different bump pitch, offset or block outline changes the feed points, and
-the IR-drop analysis must then be run again.
+The IR-drop analysis feeds each rail at the points of its M9 straps that lie
+under a bump's pad, one every 1.5 um along the strap (``make bump-feeds``
+writes them from the power grid). The straps of each rail repeat every
+10.8 um, so every pad covers one or two of them. A different bump pitch,
+offset, pad size or block outline changes the feed points, and the IR-drop
+analysis must then be run again. With a single point on the nearest strap
+under each bump instead, the drop on ``VDD`` was 3.11%, so the contact
+length under the pad matters.
 
 The static IR drop from the feed points to any cell is at most 3% per rail,
 shared as 2.2% in the top grid and 0.8% inside the tile. The drop in the

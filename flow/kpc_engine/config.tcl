@@ -70,17 +70,18 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # repair after the tree
 # Setup keeps 20 ps for the move back to RVT and for the step from estimated to extracted wires.
 set setup_margin 20
-set hold_margin 10
-# After global routing, hold at FF read +6.2 ps on wgt_data[97] in the repair's own report, and -14.1 ps once
-# routed and extracted (the top's first route): legalization, the incremental global route and the routed clock
-# wires took about 20 ps. The repair there keeps 30 ps.
-set route_hold_margin 30
+# Hold read about 20 ps worse once routed and extracted than in the repair after the tree, and again from global
+# route to detailed route (the top's first route: +4.3, -1.7 and -14.1 ps at FF). The margin is taken after the
+# tree, where repair times on placement wires and is quick. Repair on global-route wires reroutes each changed net:
+# there it placed about 10 buffers a minute, so it keeps a smaller margin for what is left.
+set hold_margin 25
+set route_hold_margin 15
 
 # routing and later stages
 # Signals stay on M2 to M7, under the M8 and M9 supply mesh.
 set stage_threads 8
 # Detailed routing took 52 and 77 minutes for its first two passes on eight threads (the top's first route).
-set route_threads 12
+set route_threads 14
 set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
