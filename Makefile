@@ -1,7 +1,7 @@
 FLOW_LEVELS := kpc_tile kpc_engine
-# the signed-off database of each level: the top closes by a routed ECO
+# the signed-off database of each level
 FINAL_STAGE_kpc_tile := 08_final
-FINAL_STAGE_kpc_engine := 09_eco
+FINAL_STAGE_kpc_engine := 08_final
 kpc_engine_json := design.json
 kpc_engine_sdc := constraints/kpc_engine.func.sdc
 kpc_engine_floorplan_inputs := flow/kpc_engine/macros.tcl
@@ -44,7 +44,7 @@ signoff-tile:
 	signoff run signoff/kpc_tile.toml -j 8
 
 signoff-engine: signoff-tile
-	$(MAKE) kpc_engine-eco
+	$(MAKE) kpc_engine-final
 	signoff run signoff/kpc_engine.toml -j 8
 
 own-checks: signoff-engine
@@ -73,4 +73,4 @@ bump-feeds: build/kpc_engine/04_pdn.odb
 .PHONY: pictures
 pictures:
 	$${PYTHON_EXE:-python3} flow/common/layout_image.py build/kpc_tile/08_final.gds doc/images/kpc_tile_final.png 900
-	$${PYTHON_EXE:-python3} flow/common/layout_image.py build/kpc_engine/09_eco.gds doc/images/kpc_engine_final.png 900
+	$${PYTHON_EXE:-python3} flow/common/layout_image.py build/kpc_engine/08_final.gds doc/images/kpc_engine_final.png 900
