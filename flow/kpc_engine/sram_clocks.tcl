@@ -19,14 +19,15 @@ set registers [report_register_arrivals "registers before the SRAMs join"]
 set sram_due [expr {$registers - $sram_lead}]
 
 # tree nets: the point and arrival of every pin on them
-# Only nets of the ungated tree qualify, whose names end in the clock's own: a net below a clock gate would stop the
-# SRAM with the gate's registers.
+# Only nets of the ungated tree qualify, named by the builder after the clock port's net. A net below a clock gate
+# would stop the SRAM with the gate's registers: the gated net clknet_0_u_stream_in.tap3_clk also ends in the
+# port's name, and clocked u_weight6 in the top's second route, which failed every gate-level run.
 set tree_nets {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set output [$inst getFirstOutput]
   set net [$output getNet]
-  if {$net eq "NULL" || ![regexp "^clknet_.*_${clock_port}(_regs)?\$" [$net getName]]} continue
+  if {$net eq "NULL" || ![regexp "^clknet_(leaf_)?\[0-9_\]+${clock_port}(_regs)?\$" [$net getName]]} continue
   set points {}
   foreach iterm [$net getITerms] {
     lappend points [concat [iterm_point $iterm] [pin_arrival $iterm]]
