@@ -173,5 +173,14 @@ is linked from the first column.
      - 0
      - 3435
      -
+   * - :doc:`010-engine-second-route`, second route with registers kept apart
+     - kpc_engine
+     - 08_final (u_weight6 clocked from a gated net)
+     - -8.8
+     - -66.8
+     - -18.1
+     - 0
+     - 0
+     - 5843.8
 
 The sign-off figures that the record check compares are in ``signoff.csv``.
