@@ -144,3 +144,38 @@ every input budget with it. scripts/flat_timing.tcl now reads the SDC so that
 the mean counts only the top's registers. On the sign-off data of runs 008
 the flat func SS run then gives setup +0.8 ps, as the top's own run did, and
 hold -9.8 ps at SS.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/kpc_engine.toml -j 14 --record`` on ``08_final`` took
+96 minutes and ended in SIGNOFF FAIL, with 17 checks passed:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed   (only the stale pending row)
+   OPEN  equiv        5 of 6 items passed   (u_weight6.memory/clk)
+   OPEN  gatesim      12 of 24 items passed (every final-netlist run)
+   FAIL  crossings    5 of 6 items passed   (only the stale pending row)
+   OPEN  rtl          4 of 6 items passed   (u_weight6.memory/clk; 6 registers undecided)
+   OPEN  electrical   9 of 13 items passed  (47 pins over 320 ps at SS)
+   OPEN  slack        32 of 36 items passed (setup -8.8 ps SS, hold -18.1 ps FF)
+   FAIL  drc          3 of 4 items passed   (one M3.S.6 marker)
+   OPEN  clocks       13 of 16 items passed (clock slew 94.7 ps at TT, port skew 47.1 ps)
+   ERROR power        0 of 1 items passed   (the workload fails on the final netlist)
+   OPEN  ir           0 of 1 items passed   (no power)
+   FAIL  routing      5 of 6 items passed   (one M3 corner-spacing marker)
+   FAIL  record       0 of 1 items passed   (only the stale pending row)
+   SIGNOFF FAIL kpc_engine (not signed off): 17 passed
+
+The structure and crossing faults of runs 008 are gone: the stale rows for
+them, and for the record, are removed from signoff/pending. The clock-slew
+miss has moved from the reset synchronizer to 13 pins in the register file's
+gated branches. Each remaining miss is in signoff/pending with its figure.
+
+Not run on this route: flat timing (it needs the tile's and the top's
+sign-off parasitics together, and the top's final netlist is known to be
+wrong), the IR drop with the new feed points, and the routed ECO stage.
+After the fix of the SRAM clock script the tree stage was rerun
+(``u_weight6.memory/clk`` now fed from ``clknet_leaf_79_clk``, 593.5 ps at
+SS against 553.9 due); the route and final stages were not.

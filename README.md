@@ -36,8 +36,8 @@ at the east end. `doc/images/kpc_tile_place.png` shows the placed tile.
 | Vt mix after route | SLVT at most 25%, RVT at least 35% | tile 96.2% RVT, 2.4% SLVT; top 91.6% RVT, 3.4% SLVT | tile sign-off run, `make check-vt` (runs 010) |
 | TT leakage | before and after recovery | tile 16.90 uW before, 14.10 uW after | build/kpc_tile/logs/08_final.log |
 | DRC and LVS | clean | tile: 0 DRC markers beyond stock, LVS clean | tile sign-off run |
-| sign-off | SIGNOFF PASS at every level | tile PASS; top SIGNOFF FAIL on its first whole run, 19 checks passed | runs/005-tile-growth-allowance.rst, runs/008-engine-first-signoff.rst |
-| own checks | scan shift, four-state reset, flat timing | tile scan 1 of 1 chain, 3,301 flip-flops; no unknown control output after reset; top scan 9 of 9 chains, 31,868 flip-flops on the routed top; flat timing of the routed top with its tiles: shift SS passes, func SS setup -27.3 ps, func FF hold -16.8 ps, shift FF hold -4.9 ps (open) | `make check-scan`, `check-xprop`, `make -j4 check-flat` (runs 008, 009) |
+| sign-off | SIGNOFF PASS at every level | tile PASS; top SIGNOFF FAIL on its second route, 17 checks passed | runs/005-tile-growth-allowance.rst, runs/010-engine-second-route.rst |
+| own checks | scan shift, four-state reset, flat timing | tile scan 1 of 1 chain, 3,301 flip-flops; no unknown control output after reset; top scan 9 of 9 chains, 32,005 flip-flops on the second route; flat timing of the routed top of runs 008 with its tiles, port budgets from the top's registers: func SS setup +0.8 ps, hold -9.8 ps (other runs not repeated) | `make check-scan`, `check-xprop`, `make -j4 check-flat` (runs 008 to 010) |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches | `signoff run --only coverage` |
 
