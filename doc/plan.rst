@@ -481,19 +481,23 @@ Clocks
 at the middle of the tile's spine edge, and the tile builds its own tree. The
 timing uncertainty is 28 ps for setup and 8 ps for hold.
 
-The top's tree is built in three parts. Every clock gate with more than 16
-registers is first copied once for each group of up to 16 of them, and each
-copy is placed among its group, so that gated and ungated registers sit at the
-same depth. The tree builder then builds an LVT tree to the registers and the
+The top's tree is built in three parts. Every clock gate whose registers
+number more than 16, or spread more than 15 um either way, is first copied
+once for each group of up to 16 of them within 15 um, and each copy is placed
+among its group, so that gated and ungated registers sit at the same depth and
+no register hangs far from its gate. The tree builder then builds an LVT tree to the registers and the
 clock gates alone. Each tile clock pin gets a chain of LVT buffers of its own
 from the port, about one every 60 um, padded until the pin leads the
 registers' mean by the tile's insertion delay (the middle of the min and max
 clock tree path of its slow view). Where no chain can lead by that much, the
 tree's root is padded instead. Each SRAM clock pin finally gets a BUFx12f
-beside it, fed from the nearest point of an ungated tree net, so that the pin
-leads the registers' mean by about 30 ps at SS. The lead serves the SRAMs'
-50 ps of hold and shortens their read paths, and the buffer keeps the routed
-wire into the pin's 25 fF short. Flat timing across both levels checks the
+beside it, fed through a BUFx8 at the nearest point of an ungated tree net, so
+that the pin leads the registers' mean by about 30 ps at SS. The lead serves
+the SRAMs' 50 ps of hold and shortens their read paths; the buffer beside the
+SRAM keeps the routed wire into the pin's 25 fF short, and the one at the tree
+net keeps the long wire off that net. A tree net feeds at most two pins, and a
+pin that comes out more than 8 ps late once all have joined is fed again from
+an earlier net. Flat timing across both levels checks the
 result.
 
 The two clocks meet only in the register crossing. Every path between them is

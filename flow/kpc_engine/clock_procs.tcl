@@ -5,8 +5,10 @@ proc iterm_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
+# Sinks split in halves along the longer side until each group has at most limit sinks and spans at most span
+# database units each way.
+proc split_sinks {sinks limit {span 1e18}} {
+  if {[llength $sinks] <= 1} {
     return [list $sinks]
   }
   set xs {}
@@ -16,8 +18,12 @@ proc split_sinks {sinks limit} {
     lappend xs $x
     lappend ys $y
   }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width <= $span && $height <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach sink $sinks {
     lappend keyed [list [lindex [iterm_point $sink] $axis] $sink]
@@ -27,8 +33,8 @@ proc split_sinks {sinks limit} {
     lappend sorted [lindex $pair 1]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 proc group_centre {sinks} {

@@ -35,10 +35,10 @@ utl::info FLW 86 "$dead buffers without loads removed"
 # Each gate is therefore copied once for every group of up to gate_fanout of its registers, and each copy stands
 # among its group. Every gated register then sits one gate below a leaf of the tree, as an ungated one sits one
 # buffer below it.
-
-
-
+# A group also spans at most gate_span each way: in the top's second route, a register 16 um from the rest of its
+# group of 16 got 94.7 ps of clock slew at TT from the long branch to it, and one 100 um from its group of 4 got 89.9.
 set gate_fanout 16
+set gate_span 15.0
 set gates 0
 set copies 0
 foreach inst [$block getInsts] {
@@ -52,9 +52,9 @@ foreach inst [$block getInsts] {
       lappend sinks $iterm
     }
   }
-  if {[llength $sinks] <= $gate_fanout} continue
+  set groups [split_sinks $sinks $gate_fanout [expr {$gate_span * $units}]]
+  if {[llength $groups] < 2} continue
   incr gates
-  set groups [split_sinks $sinks $gate_fanout]
   lassign [group_centre [lindex $groups 0]] x y
   $inst setLocation $x $y
   set index 0
@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_placement -max_displacement $max_displacement
-utl::info FLW 110 "$gates clock gates with more than $gate_fanout registers, $copies copies added"
+utl::info FLW 110 "$gates clock gates with more than $gate_fanout registers or wider than $gate_span um, $copies copies added"
 
 # tile and SRAM clock pins off the net
 # The builder puts macros on a tree of its own together with the clock gates and balances it to their pins. A tile's
