@@ -7,11 +7,12 @@ table, aggregates 64 INT8 channels, requantizes them, multiplies them by a
 per-layer weight set and returns 32 INT32 channels, one point every 256 cycles.
 The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
 (8 input channels and 16 matrix lanes each) and 17 SRAM macros. The tile is
-signed off (SIGNOFF PASS); the engine as a whole is not. The top's second
-route (runs/010-engine-second-route.rst) reaches GDS with no router markers,
-but one weight memory's clock pin hangs on a gated clock net in that layout,
-so its gate-level runs fail; the script is fixed and the tree, route and final
-stages must be run again. Misses are listed in signoff/pending.
+signed off (SIGNOFF PASS); the engine as a whole is not. The top's third
+route (runs/011-engine-third-route.rst) reaches GDS with no router markers,
+and its whole sign-off run passes the proofs against synthesis and the RTL,
+every gate-level run and the DRC deck; it misses on setup (-34.2 ps at SS),
+hold (-17.7 ps at FF) and clock slew. A new tree stage for the next route is
+built and tried, not yet routed. Misses are listed in signoff/pending.
 
 ![placed top level](doc/images/kpc_engine_place.png)
 
@@ -24,20 +25,20 @@ at the east end. `doc/images/kpc_tile_place.png` shows the placed tile.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 937.5 ps at SS, 5% OCV, 28 ps setup uncertainty | tile routed and extracted: setup +10.5 ps at SS, hold +6.8 ps at FF; top final stage: setup -8.8 ps at SS, hold -18.1 ps at FF on scan inputs (open) | tile: runs/005-tile-growth-allowance.rst; top: runs/010-engine-second-route.rst |
+| clock | 937.5 ps at SS, 5% OCV, 28 ps setup uncertainty | tile routed and extracted: setup +10.5 ps at SS, hold +6.8 ps at FF; top final stage: setup -34.2 ps at SS, hold -17.7 ps at FF (open) | tile: runs/005-tile-growth-allowance.rst; top: runs/011-engine-third-route.rst |
 | throughput | one point in 256 cycles | 256 cycles per point, 16 lanes | bench run `test=workload` |
 | lanes | 12 to 16 | 16 | first tile synthesis |
 | tile size | about 27,000 cells | 26,093 synthesized, 28,649 placed | `make kpc_tile-synth`, `make kpc_tile-final` |
-| top's own logic | about 17,000 cells | 22,996 synthesized, 39,138 routed (5,088 hold buffers from the tree stage) | `make kpc_engine-synth`, runs/010-engine-second-route.rst |
-| whole engine | about 233,000 placed cells and 17 macros | 268,330 cells routed (8 x 28,649 + 39,138) and 17 macros | as above |
+| top's own logic | about 17,000 cells | 22,996 synthesized, 39,517 routed (5,087 hold buffers from the tree stage) | `make kpc_engine-synth`, runs/011-engine-third-route.rst |
+| whole engine | about 233,000 placed cells and 17 macros | 268,709 cells routed (8 x 28,649 + 39,517) and 17 macros | as above |
 | tile utilization | 58% | 54.8% placed, 58.5% routed | flow/check_floorplan.py, `make check-util LEVEL=kpc_tile` |
-| top utilization | 52% with macros and tile footprints | 53.5% routed, core 527.9 x 263.8 um | `make check-util LEVEL=kpc_engine` (runs 010) |
+| top utilization | 52% with macros and tile footprints | 53.5% routed, core 527.9 x 263.8 um | `make check-util LEVEL=kpc_engine` (runs 011) |
 | static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.26%, fed at the top's 110 VDD and 121 VSS vias; top 2.01% VDD, 1.60% VSS on the routed top of runs 008, fed under 15 um bump pads | tile sign-off run; top: `signoff run --only ir` (runs/010-engine-second-route.rst) |
-| Vt mix after route | SLVT at most 25%, RVT at least 35% | tile 96.2% RVT, 2.4% SLVT; top 91.6% RVT, 3.4% SLVT | tile sign-off run, `make check-vt` (runs 010) |
+| Vt mix after route | SLVT at most 25%, RVT at least 35% | tile 96.2% RVT, 2.4% SLVT; top 92.3% RVT, 3.0% SLVT | tile sign-off run, `make check-vt` (runs 011) |
 | TT leakage | before and after recovery | tile 16.90 uW before, 14.10 uW after | build/kpc_tile/logs/08_final.log |
 | DRC and LVS | clean | tile: 0 DRC markers beyond stock, LVS clean | tile sign-off run |
 | sign-off | SIGNOFF PASS at every level | tile PASS; top SIGNOFF FAIL on its second route, 17 checks passed | runs/005-tile-growth-allowance.rst, runs/010-engine-second-route.rst |
-| own checks | scan shift, four-state reset, flat timing | tile scan 1 of 1 chain, 3,301 flip-flops; no unknown control output after reset; top scan 9 of 9 chains, 32,005 flip-flops on the second route; flat timing of the routed top of runs 008 with its tiles, port budgets from the top's registers: func SS setup +0.8 ps, hold -9.8 ps (other runs not repeated) | `make check-scan`, `check-xprop`, `make -j4 check-flat` (runs 008 to 010) |
+| own checks | scan shift, four-state reset, flat timing | tile scan 1 of 1 chain, 3,301 flip-flops; no unknown control output after reset; top scan 9 of 9 chains, 32,005 flip-flops on the third route; flat timing of the third route with its eight tiles: func SS setup -34.2 ps, func FF hold -17.7 ps (the top's own misses), shift SS and FF pass | `make check-scan`, `check-xprop`, `make -j4 check-flat` (runs 011) |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches | `signoff run --only coverage` |
 
@@ -69,28 +70,28 @@ Closed:
   routing has no overflow.
 
 Open (each with its figure in signoff/pending):
-- The top's second route (runs/010-engine-second-route.rst) was built from
-  the netlist that keeps the column registers apart and chains that enter
-  their tiles first. Its whole sign-off run no longer finds the structure and
-  crossing faults of runs 008, but the SRAM clock script hung
-  `u_weight6.memory/clk` on a gated clock net, so the proof against synthesis
-  and the RTL and every gate-level run of the final netlist fail. The script
-  is fixed (ungated tree nets only); the tree stage has been rerun with it,
-  and the route and final stages have not.
-- In that route, setup misses by 8.8 ps at SS on the coordinate subtract,
-  whose memory is clocked 79 ps after the registers it feeds, and hold misses
-  by 18.1 ps at FF on scan inputs between the register file's gated clock
-  branches. The hold margin is now taken in the tree stage, since repair on
-  global-route wires placed only 10 to 20 buffers a minute.
+- The top's third route (runs/011-engine-third-route.rst) was built from the
+  tree stage with every SRAM clock pin on the ungated tree. Setup misses by
+  34.2 ps at SS (the reset term into the register file's clock gate enables,
+  and a capture clock 70 ps early in the correlation unit), hold by 17.7 ps
+  at FF on three endpoints, and 15 register clock pins exceed the 60 ps slew
+  limit at TT, each far from the rest of its clock gate copy's group.
+- The tree stage now groups each clock gate's registers by spread as well as
+  count and feeds each SRAM clock pin through a buffer at its tree net
+  (dd4e696). Tried from the same placement, it gives setup +15.7 ps at SS and
+  one clock pin at 60.4 ps on placement wires; it has not been routed. The
+  repair after global routing ends about 35 ps short of its own estimate of
+  hold once its buffers are routed; a second round there would need a change
+  to the stage script that the signed-off tile shares.
 - The routed ECO stage (`make kpc_engine-eco`) is not on the signed-off path:
   its detailed route works on the whole die and took 44 minutes a pass.
 - IR drop is judged with feed points along the M9 straps under 15 um bump
   pads (2.01% VDD, 1.60% VSS on the routed top of runs 008). The memories
   still draw 6.5 mW (128x64) and 4.3 mW (256x128) each in the power
   analysis, from the kit's views, against the requirements' 0.6 and 1.2 mW.
-- Flat timing now counts the port budgets from the top's own registers, as
-  the top's constraints do (func SS setup +0.8 ps on the data of runs 008).
-  It has not yet been run on the second route.
+- Flat timing of the third route with its eight tiles finds no tile path
+  worse than the top's own run: func SS setup -34.2 ps and func FF hold
+  -17.7 ps are the top's misses; shift SS and FF pass.
 - The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
   and any value other than 16 stops elaboration.
 - Two mutants survive that no legal input can reach: a feature memory's
