@@ -114,3 +114,40 @@ run's placement (logs in a scratch folder, not routed):
 The gates get 681 copies where they had 286. The one pin left over 60 ps
 hangs on a leaf net that the tree builder stretched 123 um along one row;
 routed, the same pin read under 60 ps in runs 010.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/kpc_engine.toml -j 14 --record`` on ``08_final`` took
+100 minutes and ended in SIGNOFF FAIL, with 19 checks passed:
+
+.. code-block:: text
+
+   FAIL  equiv        6 of 7 items passed   (only the stale pending row)
+   FAIL  rtl          6 of 7 items passed   (only the stale pending row)
+   FAIL  gatesim      24 of 25 items passed (only the stale pending row)
+   PASS  lvs          7 of 7 items passed
+   OPEN  electrical   7 of 13 items passed  (55 pins over 320 ps at SS, 7 at TT, 6 at FF)
+   OPEN  slack        30 of 36 items passed (setup -34.2 ps SS, output setup -24.4 ps, hold -17.7 ps FF, -2.0 ps TT)
+   FAIL  drc          3 of 4 items passed   (only the stale pending row)
+   OPEN  clocks       13 of 16 items passed (clock slew 101.6 ps at TT, port skew 52.7 ps at SS)
+   FAIL  power        4 of 5 items passed   (only the stale pending row; 186.6 mW at TT)
+   FAIL  ir           2 of 3 items passed   (only the stale pending row; VDD 2.198%, VSS 1.841%)
+   FAIL  routing      6 of 7 items passed   (only the stale pending row)
+   SIGNOFF FAIL kpc_engine (not signed off): 19 passed; failed: gatesim, equiv, rtl, routing, power, ir, drc; open: slack, clocks, electrical
+
+With every SRAM clock pin on the ungated tree, the proofs against synthesis
+and the RTL, all 24 gate-level runs, DRC on the windows the deck ran, routing
+and LVS pass. Power (186.6 mW on the workload at TT) and IR drop now run: VDD
+drops 2.198% (15.4 mV at ``output11919``, south edge at x = 263.2 um) against
+2.2%, VSS 1.841%, with feed points under 15 um bump pads. The VDD margin is
+0.002 points. The memories still draw the kit's power in that analysis
+(6.5 mW and 4.3 mW each against the requirements' 0.6 and 1.2 mW), so the
+figure is an estimate. The groups that read FAIL do so only on pending rows
+that no longer fail; those rows are removed from signoff/pending, and the
+next whole run reads them as passed. The real misses (slack, clocks,
+electrical) are in signoff/pending with their figures.
+
+The worst clock-slew pin, ``table_entries[249]_reg/CLK`` (101.6 ps at TT),
+is also the capture end of the worst hold miss: its clock comes late over a
+long branch from its gate copy, which is what dd4e696 removes.

@@ -182,5 +182,23 @@ is linked from the first column.
      - 0
      - 0
      - 5843.8
+   * - :doc:`011-engine-third-route`, tree stage with gates split by spread (trial, not routed)
+     - kpc_engine
+     - 06_cts
+     - 15.7
+     - 0
+     - -8.7
+     -
+     -
+     - 6128.3
+   * - :doc:`011-engine-third-route`, third route
+     - kpc_engine
+     - 08_final, SIGNOFF FAIL (open: slack, clocks, electrical)
+     - -34.2
+     - -795.1
+     - -17.7
+     - 0
+     - 0
+     - 5873.9
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

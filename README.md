@@ -9,9 +9,9 @@ The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
 (8 input channels and 16 matrix lanes each) and 17 SRAM macros. The tile is
 signed off (SIGNOFF PASS); the engine as a whole is not. The top's third
 route (runs/011-engine-third-route.rst) reaches GDS with no router markers,
-and its whole sign-off run passes the proofs against synthesis and the RTL,
-every gate-level run and the DRC deck; it misses on setup (-34.2 ps at SS),
-hold (-17.7 ps at FF) and clock slew. A new tree stage for the next route is
+and in its whole sign-off run the proofs against synthesis and the RTL,
+every gate-level run, DRC, LVS, power and IR drop pass; it misses on setup
+(-34.2 ps at SS), hold (-17.7 ps at FF), clock slew and signal slew. A new tree stage for the next route is
 built and tried, not yet routed. Misses are listed in signoff/pending.
 
 ![placed top level](doc/images/kpc_engine_place.png)
@@ -20,6 +20,8 @@ The picture shows the top after placement on the routed tile's views (`make kpc_
 two rows of four, the SRAM macros upright in the spine, the register port
 (orange) and correlation unit (green) in the centre and the result buffer (red)
 at the east end. `doc/images/kpc_tile_place.png` shows the placed tile.
+`doc/images/kpc_engine_final.png` shows the routed top of the third route,
+drawn from its final GDS by `make pictures`.
 
 ## Targets and results
 
@@ -33,11 +35,11 @@ at the east end. `doc/images/kpc_tile_place.png` shows the placed tile.
 | whole engine | about 233,000 placed cells and 17 macros | 268,709 cells routed (8 x 28,649 + 39,517) and 17 macros | as above |
 | tile utilization | 58% | 54.8% placed, 58.5% routed | flow/check_floorplan.py, `make check-util LEVEL=kpc_tile` |
 | top utilization | 52% with macros and tile footprints | 53.5% routed, core 527.9 x 263.8 um | `make check-util LEVEL=kpc_engine` (runs 011) |
-| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.26%, fed at the top's 110 VDD and 121 VSS vias; top 2.01% VDD, 1.60% VSS on the routed top of runs 008, fed under 15 um bump pads | tile sign-off run; top: `signoff run --only ir` (runs/010-engine-second-route.rst) |
+| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.26%, fed at the top's 110 VDD and 121 VSS vias; top 2.198% VDD, 1.841% VSS on the third route, fed under 15 um bump pads | tile sign-off run; top: whole sign-off run (runs/011-engine-third-route.rst) |
 | Vt mix after route | SLVT at most 25%, RVT at least 35% | tile 96.2% RVT, 2.4% SLVT; top 92.3% RVT, 3.0% SLVT | tile sign-off run, `make check-vt` (runs 011) |
 | TT leakage | before and after recovery | tile 16.90 uW before, 14.10 uW after | build/kpc_tile/logs/08_final.log |
 | DRC and LVS | clean | tile: 0 DRC markers beyond stock, LVS clean | tile sign-off run |
-| sign-off | SIGNOFF PASS at every level | tile PASS; top SIGNOFF FAIL on its second route, 17 checks passed | runs/005-tile-growth-allowance.rst, runs/010-engine-second-route.rst |
+| sign-off | SIGNOFF PASS at every level | tile PASS; top SIGNOFF FAIL on its third route, 19 checks passed, open on slack, clocks and electrical (the other failed groups fail only on pending rows that no longer fail, now removed) | runs/005-tile-growth-allowance.rst, runs/011-engine-third-route.rst |
 | own checks | scan shift, four-state reset, flat timing | tile scan 1 of 1 chain, 3,301 flip-flops; no unknown control output after reset; top scan 9 of 9 chains, 32,005 flip-flops on the third route; flat timing of the third route with its eight tiles: func SS setup -34.2 ps, func FF hold -17.7 ps (the top's own misses), shift SS and FF pass | `make check-scan`, `check-xprop`, `make -j4 check-flat` (runs 011) |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches | `signoff run --only coverage` |
@@ -86,7 +88,7 @@ Open (each with its figure in signoff/pending):
 - The routed ECO stage (`make kpc_engine-eco`) is not on the signed-off path:
   its detailed route works on the whole die and took 44 minutes a pass.
 - IR drop is judged with feed points along the M9 straps under 15 um bump
-  pads (2.01% VDD, 1.60% VSS on the routed top of runs 008). The memories
+  pads (2.198% VDD against 2.2%, 1.841% VSS on the third route). The memories
   still draw 6.5 mW (128x64) and 4.3 mW (256x128) each in the power
   analysis, from the kit's views, against the requirements' 0.6 and 1.2 mW.
 - Flat timing of the third route with its eight tiles finds no tile path
