@@ -37,8 +37,10 @@ result on the design as built.
        registered in the column feeder in C + 4 and the memory read in C + 5.
      - SVA assertions in the tile (two cycles) and the top (five cycles),
        timing at SS of both levels
-     - assertions hold in every bench run, tile met (+10.9 ps routed), top
-       open
+     - assertions hold in every bench run, tile met (+10.5 ps routed, run
+       005). Top open: at placement the correlation paths are its worst, at
+       -0.7 ps, and routed they miss by 32.2 ps because the capturing clock
+       arrives 70 ps before the launching one (run 011)
    * - DR-03
      - The last result beat of a point enters the FIFO about 337 cycles after
        the point starts. With 4 beats of space the next point waits, and the
@@ -77,7 +79,9 @@ result on the design as built.
        east edge.
      - bench run stalls (single-cycle ``res_ready`` pulses), port timing of
        ``res_ready`` at SS
-     - stalls passes, port timing pending the top's sign-off run
+     - stalls passes. ``res_ready`` meets at SS with +11.0 ps into the result
+       buffer's clock gate enables in the sign-off run of the top's third
+       route (run 011), whose setup misses are elsewhere
    * - DR-07
      - ``rst_n`` falls before edge 1, the synchronizer output falls after edge
        2 and every register resets at edge 3, ``nbr_ready`` included, so a
@@ -105,7 +109,9 @@ result on the design as built.
      - Macros stand upright in R0, MX, MY or R180, with the pin edge facing
        standard cells.
      - floorplan check on the placed top (orientation), route of the top
-     - check passes (all macros R0 or MX), route pending
+     - check passes (all macros R0 or MX). The top's third route (run 011)
+       routes every net to 0 router markers, and routing and DRC, on the
+       windows its deck ran, pass in its sign-off run
    * - DR-10
      - Turned macro rows need 4 x (84 + 33.6) = 470 um of a 480 um die and
        leave no room for halos.
@@ -157,7 +163,8 @@ result on the design as built.
        run. The tile's analysis is fed only at the vias by which the top's
        M7 straps land on its M6 straps.
      - ir in the sign-off runs of both levels
-     - tile passes; top pending its sign-off run
+     - tile passes (0.26%). The top passes in the sign-off run of its third
+       route (run 011), 2.198% on ``VDD`` and 1.841% on ``VSS``
    * - DR-15
      - With a registered request and a one-cycle acknowledge, the port can
        take the finished request again and answer the next access with the

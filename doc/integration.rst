@@ -2,125 +2,65 @@
 Integration notes
 =================
 
-``kpc_engine`` is a hard block of 526.50 x 265.41 um in its placement with
-stand-in tile views, which have the planned tile outline of 115.0 x 58.1 um.
-The hardened tile measures 111.35 x 56.97 um (``make kpc_tile-floorplan``),
-so the final outline is expected to shrink (see :doc:`plan`). The NPU places
-two instances beside its dense tensor array, and they share no signal. Each
-block routes signals on M1 to M7 and carries its power grid on M8 and M9, so
-no NPU signal is routed over it. Its ports and registers are specified in
-:doc:`interface`.
+``kpc_engine`` is a hard block of 532.116 x 268.380 um, with its core of
+527.796 x 264.060 um set 2.160 um inside the die. It contains eight instances
+of the hardened tile ``kpc_tile`` and 17 SRAM macros. The NPU places two
+instances of the block, and they share no signal. The ports and registers are
+specified in :doc:`interface` and the architecture in :doc:`plan`. Layout
+figures are taken from the top's third route (run 011) and the tile's
+sign-off run (run 005).
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-   * - west
-     - neighbor stream (``nbr_*``) from the gather unit
-   * - south, central channel
-     - weight load (``wgt_*``) from the memory fabric
-   * - east
-     - results (``res_*``) to post-processing
-   * - north, central channel
-     - ``clk``, ``rst_n``, register port (``cfg_*``)
-   * - north
-     - scan (``scan_en``, ``scan_in``, ``scan_out``)
+   * - level
+     - module
+     - instances
+     - die (um)
+     - layers
+   * - tile
+     - ``kpc_tile``
+     - 8 in the top
+     - 116.154 x 59.130
+     - signals and supply on M1 to M6
+   * - top
+     - ``kpc_engine``
+     - 2 in the NPU
+     - 532.116 x 268.380
+     - signals on M1 to M7, supply grid on M8 and M9
 
-Hand-off views
-==============
+The tiles stand in two rows of four with their pins facing the spine between
+the rows, and the SRAM macros stand upright in the spine. The top's M7 straps
+cross the tiles and reach their M6 straps. The LEF of the block obstructs
+every layer it occupies, so no NPU signal is routed over it, and the block is
+supplied only through its M9 pins.
 
-The block is handed off as the views below. Timing that rests on the
-typical-only SRAM view carries the 10% derate and is an estimate.
+Pins
+====
 
-.. list-table::
-   :header-rows: 1
+Every signal pin lies on the die edge. The neighbor stream is placed on the
+west edge and the results on the east edge, both on M4 between the tile rows.
+The weight load is placed on the south edge, and ``clk``, ``rst_n``, the
+register port and the scan enable on the north edge, all on M7 around the
+central channel. The scan pins of chains 0 to 7 stand on the north edge above
+the channel or row end beside their column. The pins have not moved since the
+top's pin stage, and the table below is written from the layout database by
+``make pin-table``.
 
-   * - view
-     - content
-   * - GDS
-     - full layout of the block with the eight tiles merged
-   * - LEF
-     - outline, signal pins with their layers, M9 supply pins, obstructions on
-       every layer
-   * - Liberty
-     - timing model of the ports at the slow corner (SS, 0.63 V, 100 C) and
-       at the fast corner for hold, with the clock insertion delay included
-   * - netlist
-     - hierarchical Verilog of ``kpc_engine`` and ``kpc_tile``
-   * - SPEF
-     - extracted parasitics of the top and of the tile
-   * - SDC
-     - block constraints for the ``func`` and ``shift`` modes
+.. include:: generated/pins.rst
 
-Clocks
-======
+Supplies
+========
 
-.. list-table::
-   :header-rows: 1
+The block has one supply ``VDD``, at the kit's 0.7 V nominal, and its ground
+``VSS``. The grid runs horizontally on M8 and vertically on M9, and the M9
+straps are the supply pins of the LEF.
 
-   * - clock
-     - pin
-     - func
-     - shift
-   * - ``clk``
-     - north, central channel
-     - 937.5 ps (1066.7 MHz), the command clock of the memory fabric
-     - 10 ns
-   * - ``cfg_clk``
-     - north, central channel
-     - 10 ns (100 MHz)
-     - 10 ns
-
-The two clocks are asynchronous, and the block needs no phase or frequency
-relation between them. If the NPU derives ``cfg_clk`` by division, it still
-delivers ``cfg_clk`` itself at the pin, and the block times the register port
-from that pin. The constraints allow 28 ps of setup and 8 ps of hold
-uncertainty for jitter and for skew on the NPU side of the pin. The weight
-load shares ``clk`` with the memory fabric, so it needs no crossing.
-
-Resets
-======
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - domain
-     - assertion and release
-     - minimum low time
-   * - ``rst_n``
-     - ``clk``
-     - asynchronous, synchronized inside
-     - as in :doc:`interface`, with ``clk`` running
-   * - ``cfg_rst_n``
-     - ``cfg_clk``
-     - asynchronous, synchronized inside
-     - as in :doc:`interface`, with ``cfg_clk`` running
-
-Every register resets synchronously, so a reset takes effect only while its
-clock runs. Either reset may be asserted alone at any time, also during
-traffic. After ``rst_n`` the gather unit must restart the neighbor stream at a
-point boundary and the weight source at the first beat of a set (or after a
-``WEIGHT_RESTART`` write), because the engine counts beats from reset. Points,
-results and weight beats in flight are lost, and the configuration registers
-return to their reset values and must be written again. The weight memories
-keep their contents, so a complete weight set stays usable. A register access
-that spans ``rst_n`` completes as described in :doc:`interface`.
-
-Power
-=====
-
-The block has one core supply (``VDD``) and ground (``VSS``). Its grid runs
-horizontally on M8 and vertically on M9, and the M9 straps are the supply pins
-of the LEF.
-
-The integration assumption is that the NPU places supply bumps over the block
-at a pitch of 45 um per rail in both directions, with the ``VSS`` array
-shifted by half a pitch in x, and that each bump lands on a pad at least
-15 um across that contacts every M9 strap of its rail passing under it. With
-the lower left corner of the block at the origin and the outline above, the
-bump centres are the following:
+The NPU is assumed to place supply bumps over the block at a pitch of 45 um
+per rail in both directions, with the ``VSS`` array shifted by half a pitch in
+x. Each bump must land on a pad at least 15 um across that contacts every M9
+strap of its rail passing under it. With the lower left corner of the die at
+the origin, the bump centers are the following.
 
 .. list-table::
    :header-rows: 1
@@ -141,27 +81,125 @@ bump centres are the following:
      - 66
      - 744
 
-The IR-drop analysis feeds each rail at the points of its M9 straps that lie
-under a bump's pad, one every 1.5 um along the strap (``make bump-feeds``
-writes them from the power grid). The straps of each rail repeat every
-10.8 um, so every pad covers one or two of them. A different bump pitch,
-offset, pad size or block outline changes the feed points, and the IR-drop
-analysis must then be run again. With a single point on the nearest strap
-under each bump instead, the drop on ``VDD`` was 3.11%, so the contact
-length under the pad matters.
+The IR-drop analysis of the top feeds each rail at the points of its M9 straps
+that lie under a pad, one every 1.5 um along the strap (``make bump-feeds``
+writes them from the power grid). The straps of a rail repeat every 10.8 um,
+so each pad covers one or two of them. A different bump pitch, offset, pad
+size or outline moves the feed points, and the analysis must then be run
+again. The tile's analysis is fed at the vias by which the top's M7 straps
+land on the tile's M6 straps (``make tile-feeds``).
 
-The static IR drop from the feed points to any cell is at most 3% per rail,
-shared as 2.2% in the top grid and 0.8% inside the tile. The drop in the
-package and in the bumps is outside this budget. The macros take 15 mW at
-full rate, and the logic power is reported from the activity of the bench run
-workload.
+The static drop from the feed points to any cell is held to 3% per rail. The
+drops of the two levels add at a tile's cells, so the budget is shared as
+0.6% inside the tile and 2.4% in the top grid. Drops in the package and the
+bumps are outside this budget.
 
-Port timing
-===========
+.. list-table::
+   :header-rows: 1
 
-Budgets are given in the ``func`` mode and refer to ``clk`` or ``cfg_clk`` at
-the block pin. The time left inside the block is the period less the budget
-and the 28 ps setup uncertainty, before setup.
+   * - level
+     - limit
+     - measured
+     - run
+   * - tile
+     - 0.6%
+     - 0.26%
+     - run 005
+   * - top
+     - 2.4%
+     - 2.198% on ``VDD``, 1.841% on ``VSS``
+     - run 011
+
+In the top's analysis each memory draws the power of its Liberty view plus the
+requirements' figure at full rate, 1.2 mW for a 256x128 memory and 0.6 mW for
+a 128x64 register file, so the top's drop is pessimistic. The engine draws
+186.6 mW on the bench workload at TT (run 011).
+
+Clocks and port timing
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func`` mode
+     - ``shift`` mode
+   * - ``clk``
+     - 937.5 ps (1066.7 MHz)
+     - 10 ns
+   * - ``cfg_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+
+The two clocks are asynchronous, and the block needs no phase or frequency
+relation between them. The register port crosses between them through
+two-flop synchronizers, and the constraints bound every path between the
+domains to one ``clk`` period. If the NPU derives ``cfg_clk`` from ``clk``, it
+still delivers ``cfg_clk`` at its own pin. The constraints allow 28 ps of
+setup and 8 ps of hold uncertainty on both clocks.
+
+Insertion delay
+---------------
+
+The insertion delay below runs from the clock pin to the clock pins of the
+registers, the SRAM macros and the tiles, on the rising edge. It was measured
+on the final database of run 011 with its parasitics, and on the tile's
+sign-off database for the tile's own tree, with one corner loaded in each
+session and without the on-chip variation derate of the constraints (``make
+clock-latency``). Each entry gives the minimum, mean and maximum in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - count
+     - SS
+     - TT
+     - FF
+   * - top registers on ``clk``
+     - 5,508
+     - 436.7, 523.8, 595.6
+     - 329.4, 391.4, 454.0
+     - 268.9, 316.9, 374.1
+   * - ``fakeram_256x128`` (``clk``)
+     - 8
+     - 455.3, 494.7, 512.2
+     - 342.4, 368.5, 382.9
+     - 276.5, 297.8, 310.9
+   * - ``fakeregfile_128x64`` (``rclk``, ``wclk``)
+     - 18
+     - 453.6, 503.2, 520.5
+     - 340.4, 375.9, 390.7
+     - 276.9, 305.2, 319.2
+   * - tile ``clk`` pins
+     - 8
+     - 294.1, 323.9, 334.1
+     - 215.2, 239.9, 249.0
+     - 171.3, 193.0, 201.6
+   * - inside the tile, from its ``clk`` pin to its registers
+     - 3,301
+     - 227.0, 258.3, 274.6
+     - 158.8, 181.0, 191.4
+     - 120.2, 137.1, 144.9
+   * - top registers on ``cfg_clk``
+     - 89
+     - 132.4, 151.4, 154.5
+     - 96.7, 108.3, 110.5
+     - 77.1, 84.9, 86.6
+
+The delay to a tile pin and the tile's own tree add, so at SS the tiles'
+registers receive ``clk`` about 521 to 609 ps after the pin, and the top's
+registers 437 to 596 ps after it.
+
+Port budgets
+------------
+
+Each port budget is counted from the mean arrival of its clock at the top's
+registers, not from the clock pin. The budgets therefore assume that the NPU's
+flip-flops on each interface receive the clock at that mean, which is about
+524 ps after the ``clk`` pin at SS in run 011. The time left inside the block
+is the period less the budget and the 28 ps of setup uncertainty, before the
+setup time.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +213,7 @@ and the 28 ps setup uncertainty, before setup.
      - 610 ps
      - 610 ps
      - 299.5 ps
-     - gather unit, across the die
+     - gather unit
    * - weight load
      - 420 ps
      - 420 ps
@@ -191,40 +229,262 @@ and the 28 ps setup uncertainty, before setup.
      - 5 ns
      - 4,972 ps
      - register master on ``cfg_clk``
-   * - scan
-     - 50% of the period
-     - 50% of the period
-     -
-     - test controller
+   * - scan chains 0 to 7
+     - 468.75 ps
+     - 468.75 ps
+     - 440.75 ps
+     - test controller on ``clk``
+   * - scan chain 8
+     - 5 ns
+     - 5 ns
+     - 4,972 ps
+     - test controller on ``cfg_clk``
 
-In the ``shift`` mode every port has 50% of the 10 ns period. Every input is
-timed with a BUFx4_ASAP7_75t_R driver and every output with a 4 fF load.
-
-Neighbours
-==========
+The minimum input and output delay is 0 on every port. Every input is timed
+with a BUFx4_ASAP7_75t_R driver and every output with a 4 fF load. In the
+``shift`` mode every port has half of the 10 ns period. ``rst_n`` and
+``cfg_rst_n`` are given no budget. Each reaches only the first stage of its
+synchronizer, the constraints bound that path to one period of its clock, and
+hold is not checked on it.
 
 .. list-table::
    :header-rows: 1
 
-   * - neighbour
+   * - NPU unit
      - expected behaviour
    * - gather unit
      - drives ``nbr_valid`` and ``nbr_data`` from flip-flops within 610 ps,
-       holds them until the transfer and never makes ``nbr_valid`` depend on
-       ``nbr_ready``. It sends whole points of 160 beats and restarts at a
+       holds them until the transfer and does not make ``nbr_valid`` depend
+       on ``nbr_ready``. It sends whole points of 160 beats and restarts at a
        point boundary after ``rst_n``.
    * - memory fabric
-     - sends weight sets of 1,920 beats in order, within 420 ps, and waits
-       while ``wgt_ready`` is low.
+     - sends weight sets of 1,920 beats in order within 420 ps and waits while
+       ``wgt_ready`` is low.
    * - post-processing
-     - drives ``res_ready`` within 375 ps of the clock edge and captures
-       ``res_valid`` and ``res_data`` with 375 ps of its own. It may change
-       ``res_ready`` in any cycle.
+     - drives ``res_ready`` within 375 ps and captures ``res_valid`` and
+       ``res_data`` with 375 ps of its own. It may change ``res_ready`` in any
+       cycle.
    * - register master
      - holds ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` until
-       ``cfg_ack``, and keeps ``cfg_clk`` running while an access is open.
+       ``cfg_ack`` and keeps ``cfg_clk`` running while an access is open.
    * - test controller
      - holds ``scan_en`` at 0 in functional use and shifts at 10 ns.
    * - NPU power grid
-     - places the supply bumps as stated above and routes no signal over the
-       block.
+     - places the supply bumps as stated under `Supplies`_ and routes no
+       signal over the block.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum low time
+   * - ``rst_n``
+     - ``clk``
+     - 4 cycles of ``clk``
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 3 cycles of ``cfg_clk``
+
+Both resets are active low and may change at any time. Each is synchronized by
+two flip-flops in its own domain, and every register resets synchronously, so
+a reset takes effect only while its clock runs. When both are asserted, each
+must meet its own minimum, in any order and overlap. The ports' behaviour
+around a reset and the fate of a register access that meets one are given in
+the Resets section of :doc:`interface`.
+
+After ``rst_n`` the gather unit restarts the neighbor stream at a point
+boundary, and the weight source restarts at the first beat of a set, because
+the engine counts beats from reset. Points, results and weight beats in
+flight are lost, and the configuration registers must be written again. The
+weight memories keep their contents.
+
+Scan
+====
+
+The flow swaps every flip-flop for its scan twin and stitches nine chains by
+clock domain and location after global placement. Chains 0 to 7 are clocked
+by ``clk`` and chain 8 by ``cfg_clk``. In the ``shift`` mode both clocks run
+at 10 ns (100 MHz) with ``scan_en`` held at 1, and in functional use
+``scan_en`` is held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - use
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable of every chain
+   * - ``scan_in``
+     - in
+     - 9
+     - bit ``n`` enters chain ``n``
+   * - ``scan_out``
+     - out
+     - 9
+     - bit ``n`` leaves chain ``n`` through a buffer at its pin
+
+Chain ``t`` (0 to 7) enters tile ``t``'s single chain from ``scan_in[t]``,
+as the RTL connects it, and then runs through a share of the top's ``clk``
+flip-flops near that tile, from the tile towards the north edge, to
+``scan_out[t]``. Chain 8 snakes through the ``cfg_clk`` flip-flops. No chain
+ends on the first stage of a synchronizer.
+
+The scan flip-flop of the kit (SDFH) has only an inverted output, so every
+stage inverts. A chain of odd length delivers its data at ``scan_out``
+inverted, and a chain of even length delivers them as shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - tile flip-flops
+     - top flip-flops
+     - length
+     - polarity at ``scan_out``
+   * - 0, 2, 4, 6
+     - ``clk``
+     - 3,301
+     - 688
+     - 3,989
+     - inverted
+   * - 1, 3, 5, 7
+     - ``clk``
+     - 3,301
+     - 689
+     - 3,990
+     - not inverted
+   * - 8
+     - ``cfg_clk``
+     -
+     - 89
+     - 89
+     - inverted
+
+The lengths are those reported by the scan stitch of both levels and traced
+through the final netlists of run 011 and the tile. The scan shift check
+passes through all nine chains and 32,005 flip-flops of run 011.
+
+Registers
+=========
+
+The register map, the access handshake and the run control are specified in
+the Register port section of :doc:`interface`.
+
+Hand-off views
+==============
+
+``make views`` writes the views of each level from its signed-off database
+into ``build/views/kpc_tile/`` and ``build/views/kpc_engine/``, and reads each
+one back in a session of its own. The top's views refer to the tile's. Each
+level's files are named after its module, as listed below for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+   * - GDS
+     - ``kpc_engine.gds``
+     - the final layout with the eight tiles merged
+   * - LEF
+     - ``kpc_engine.lef``
+     - abstract with the outline, signal pins, M9 supply pins and
+       obstructions on every occupied layer
+   * - Liberty
+     - ``kpc_engine_SS.lib``, ``kpc_engine_TT.lib``, ``kpc_engine_FF.lib``
+     - timing model of the ports at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C), each written in a session with only its own corner
+       loaded, with the clock tree propagated
+   * - netlist
+     - ``kpc_engine.v``
+     - final Verilog without fill and tap cells
+   * - physical netlist
+     - ``kpc_engine_physical.v``
+     - final Verilog with every physical cell and the supply pins
+   * - SPEF
+     - ``kpc_engine.spef``
+     - parasitics of the routed top, extracted once and used at every corner
+   * - SDC
+     - ``kpc_engine.func.sdc``, ``kpc_engine.shift.sdc``
+     - constraints of each mode as read on the final database, with the port
+       budgets resolved
+
+The timing models are written from a copy of the constraints without
+``set_driving_cell``, because the model would otherwise add the clock driver's
+delay to every arc. The kit ships only a typical Liberty view of both SRAM
+macros and no layout for them. Timing through the SRAMs therefore carries a
+10% derate and is an estimate, and their cells are empty in the GDS.
+
+Vt mix and leakage
+==================
+
+The threshold mix and the leakage of both levels are given in :doc:`leakage`.
+
+Known misses
+============
+
+The top is not signed off. The whole sign-off run of its third route (run 011)
+ends in SIGNOFF FAIL, open on slack, clocks and electrical, and the pending
+list of the sign-off holds each miss below with its figure. The tile is
+signed off (run 005).
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - figure
+     - run
+   * - setup at SS
+     - -34.2 ps on 54 of 15,205 endpoints, from the reset term into the
+       enables of the register file's clock gate copies, and in the
+       correlation unit, whose capturing clock arrives 70 ps early
+     - run 011
+   * - output setup at SS
+     - -24.4 ps at ``nbr_ready``
+     - run 011
+   * - hold
+     - -17.7 ps at FF on 3 endpoints in both modes, -2.0 ps at TT on 2
+     - run 011
+   * - clock slew at TT
+     - 101.6 ps against 60 ps on 15 of 5,597 register clock pins, each far
+       from the rest of its clock gate copy's group
+     - run 011
+   * - port register skew at SS
+     - 52.7 ps against 46.9 ps on 16 of 477 port registers
+     - run 011
+   * - signal slew
+     - over 320 ps at 55 pins at SS, 7 at TT and 6 at FF
+     - run 011
+   * - flat timing with the eight tiles
+     - the same setup and hold misses, and no tile path worse than the
+       top's own
+     - run 011
+
+A tree stage that also groups each clock gate's registers by spread and feeds
+each SRAM clock pin through a buffer at its tree net gives +15.7 ps of setup
+at SS on placement wires in a trial from the placement of run 011, but it has
+not been routed. In run 011 the repair after global routing ended about 35 ps
+short of its own estimate of hold once its buffers were routed.
+
+The following weaknesses also stand.
+
+* ``clk`` and ``rst_n`` are placed centered on the north edge, so half of each
+  pin shape lies 0.240 um outside the die (see `Pins`_).
+* The path for fewer than 16 lanes is not written. ``LANES`` sizes the lanes,
+  and any value other than 16 stops elaboration.
+* Two mutants survive that no legal input can reach. One inverts a feature
+  memory's write clock, whose data then land half a cycle later and still
+  hundreds of cycles before any read. The other concerns a column capture
+  flag that only a reset shorter than the specified minimum would expose.
+* The eight tile and column instantiations are written out longhand in
+  ``rtl/top/kpc_engine.sv``.

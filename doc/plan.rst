@@ -31,9 +31,12 @@ and each is one instance of this block.
      - stream input, correlation, sequencer, column feeders, reduction,
        result buffer, register port, weight load, 17 SRAM macros
 
-At first synthesis the engine holds 8 x 26,093 + 22,996 = 231,740 cells and
-the 17 macros, against estimates of 27,000 cells a tile and 17,000 for the
-top. The measured figures and their runs are listed under `Floorplan`_.
+Each tile is planned at about 27,000 cells at synthesis and the top's own
+logic at about 23,000, both with ``LANES`` at its maximum of 16. The
+requirements estimated 17,000 cells for the top, and `Cell accounting`_ shows
+where the rest sit. At first synthesis the engine held 8 x 26,093 + 22,996 =
+231,740 cells and the 17 macros. The measured figures and their runs are
+listed under `Floorplan`_.
 
 Data flow
 =========
@@ -397,9 +400,49 @@ tap, and columns 2 and 3 from the next two. The last beat of a point is
 written by column 3, and only then does the point count as stored.
 
 The neighbor stream budget of 610 ps leaves 937.5 - 610 - 28 = 299.5 ps less
-setup for the wire from the pin to its register, and the same for the ready
-flip-flop to its pin, so these registers sit at the west edge. The budgets of
-every interface are listed in :doc:`integration`.
+setup for the wire from the pin to its register, so the stream pin register
+sits at the west edge. The budgets of every interface are listed in
+:doc:`integration`.
+
+``nbr_ready`` has the same 299.5 ps. Its output delay counts from the
+registers' mean clock arrival, so the 299.5 ps must cover the launch clock's
+arrival at the ready flip-flop beyond that mean, its clock-to-output and the
+path to the west pin. The scan flip-flops of the kit have only an inverted
+output, so the path runs through the flip-flop, an inverter and the port
+buffer. Their delays below are read from the SS Liberty files and carry the
+5% late derate of the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - basis
+     - ps
+   * - period less output delay and setup uncertainty
+     - 937.5 - 610 - 28
+     - 299.5
+   * - clock to ``QN``
+     - SDFHx1, 20 ps clock slew, 2.88 fF, falling output
+     - 103.6
+   * - inverter
+     - INVx1, 40 ps input slew, 1.44 fF, rising output
+     - 28.2
+   * - port buffer
+     - BUFx2, 20 ps input slew, 5.76 fF with the 4 fF port load
+     - 47.8
+   * - wire
+     - at most 10 um of signal wire on the platform's RC, rounded up
+     - 5.0
+   * - left for the launch clock beyond the mean
+     -
+     - 114.9
+
+The ready flip-flop, its inverter and the port buffer are therefore placed at
+the west pin, and the flip-flop is clocked from a leaf whose arrival is near
+the registers' mean. The top's third route (run 011) missed this path by
+24.4 ps in its sign-off run. Timed on that route's final database at SS, the
+flip-flop stood 233 um east of its pin in the middle of the spine, its clock
+arrived 29 ps after the mean, and the buffered wire to the pin took 190 ps.
 
 Control and registers
 =====================
@@ -659,11 +702,12 @@ counts standard cells, SRAM macros and the eight tile footprints over the core,
 as the flow does. The tiles take 8 x 6,670 = 53,400 um\ :sup:`2`, the macros
 8 x 1,404 + 9 x 281 = 13,800 um\ :sup:`2` and the top cells about 2,400
 um\ :sup:`2`, so 52% gives 69,600 / 0.52 = 133,800 um\ :sup:`2`. A 2:1
-rectangle of that area is 517 x 259 um. The flow sizes each core from the
-synthesized cell area at the same utilization and aspect, and the project
+rectangle of that area is 517 x 259 um. The flow first sized each core from
+the synthesized cell area at the same utilization and aspect, and the project
 measures both utilizations with its own script. The tile's clock tree, repair
 and hold buffers added 10.2% to its cell area between the scan netlist and the
-routed layout, so its core is sized for the synthesized area times 1.085.
+routed layout, so its core was sized for the synthesized area times 1.085.
+Fixed outlines replace this sizing (see `Outlines`_).
 
 .. list-table::
    :header-rows: 1
@@ -687,6 +731,9 @@ routed layout, so its core is sized for the synthesized area times 1.085.
    * - top, first synthesis
      - 22,996 cells of its own logic
      - ``make kpc_engine-synth``
+   * - top, netlist of the third route
+     - 23,175 cells, 5,597 flip-flops, column registers kept apart
+     - ``make kpc_engine-synth`` (run 011)
    * - top core
      - 522.18 x 261.09 um, 52.6% utilization
      - top placement with stand-in tile views of 115.0 x 58.1 um
@@ -698,8 +745,56 @@ routed layout, so its core is sized for the synthesized area times 1.085.
      - top placement with stand-in tile views
 
 With its 1.08 um margin the hardened tile measures 116.154 x 59.130 um, and
-on its views the top core is 527.9 x 263.8 um at 52.6% with a spine of
+on its views the top core is 527.796 x 264.060 um at 52.6% with a spine of
 145.5 um and channels of 9.99 um (``make kpc_engine-place``).
+
+Outlines
+--------
+
+The locked limits hold each level to a die area goal, which is the outline
+that the planned utilization gives on the routed layout at 2:1, in whole rows
+of 0.270 um and sites of 0.054 um.
+
+The routed tile holds 3,800.4 um\ :sup:`2` of standard cells and taps, 58.5%
+of its 6,494.2 um\ :sup:`2` core (``make kpc_tile-final``). At 58% this area
+needs a core of 6,552.4 um\ :sup:`2`, which is 114.480 x 57.240 um. With the
+1.08 um margin the die is 116.640 x 59.400 um, or 6,928 um\ :sup:`2`, which
+the goal rounds to 6,930 um\ :sup:`2`.
+
+The routed top holds 5,411.7 um\ :sup:`2` of standard cells, 462.2
+um\ :sup:`2` of taps, 13,763.9 um\ :sup:`2` of SRAM macros and 54,945.5
+um\ :sup:`2` of tile footprints. These 74,583.3 um\ :sup:`2` are 53.5% of its
+core (run 011). At 52% they need a core of 143,429 um\ :sup:`2`, which is
+535.518 x 267.840 um. With the 2.16 um margin the die is 539.838 x 272.160 um,
+or 146,922 um\ :sup:`2`, which the goal rounds to 146,900 um\ :sup:`2`.
+
+The floorplan scripts will set both outlines as fixed numbers instead of
+sizing them from the synthesized cell area, so that a change of the netlist
+cannot move an outline past its goal. The numbers are the present outlines,
+which lie inside both goals and leave the layouts unchanged. The tile core is
+211 rows by 2,111 sites and the top core 978 rows by 9,774 sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - die area (um\ :sup:`2`)
+     - goal (um\ :sup:`2`)
+     - routed utilization
+   * - tile
+     - 0, 0 to 116.154, 59.130
+     - 1.080, 1.080 to 115.074, 58.050
+     - 6,868.2
+     - 6,930
+     - 58.5%
+   * - top
+     - 0, 0 to 532.116, 268.380
+     - 2.160, 2.160 to 529.956, 266.220
+     - 142,809.3
+     - 146,900
+     - 53.5% (run 011)
 
 Spine
 -----
@@ -755,6 +850,331 @@ M4 and its north and south pins on M7. The 130 weight pins are spread over 40
 um of the south edge, centered on the central channel, and the register port
 takes 18 um of the north edge beside ``clk`` and ``rst_n``.
 
+Cell accounting
+===============
+
+The top's own logic is planned at about 23,000 cells at synthesis. The
+requirements estimated 17,000 with ``LANES`` at 16 and gave no split by unit.
+The first synthesis gave 22,996 cells, and the netlist from which the third
+route was built (run 011) has 23,175, with 5,597 flip-flops and the column
+registers kept apart.
+
+Units at synthesis
+------------------
+
+The flat netlist cannot be split by instance name. Of its 23,175 cells,
+17,493 carry the names that ABC gives them (``_N_``), and a register is named
+after the wire it drives, which is often a wire of the top itself. The units
+are therefore counted on a synthesis of their own
+(``scripts/cell_accounting.tcl``), which runs the flow's synthesis steps on the
+same RTL and settings but keeps every module boundary. Nothing is optimized
+across a boundary, so this synthesis gives 25,201 cells and 5,633 flip-flops,
+8.7% more cells than the flat netlist, and the unit figures overstate the flat
+ones by about as much. The table below is the output of ``make cell-units``
+on the netlist of run 011.
+
+.. generated by make cell-units (scripts/cell_accounting.py units)
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells
+     - flip-flops
+     - clock gates
+   * - correlation
+     - 1
+     - 10,766
+     - 514
+     - 1
+   * - correlation, ``square_sum_tree``
+     - 2
+     - 4,178
+     -
+     -
+   * - result buffer
+     - 1
+     - 4,605
+     - 1,611
+     - 8
+   * - register file
+     - 1
+     - 4,044
+     - 1,409
+     - 52
+   * - reduction
+     - 1
+     - 1,728
+     - 462
+     - 9
+   * - column feeders
+     - 4
+     - 1,619
+     - 728
+     - 8
+   * - stream input
+     - 1
+     - 1,275
+     - 556
+     - 4
+   * - sequencer
+     - 1
+     - 526
+     - 108
+     - 0
+   * - weight load
+     - 1
+     - 394
+     - 152
+     - 1
+   * - register port
+     - 1
+     - 225
+     - 89
+     - 2
+   * - memory wrappers
+     - 17
+     - 9
+     - 0
+     - 0
+   * - reset synchronizer
+     - 1
+     - 8
+     - 4
+     - 0
+   * - top level
+     - 1
+     - 2
+     - 0
+     - 0
+   * - all units
+     -
+     - 25,201
+     - 5,633
+     - 85
+   * - flat netlist (01_synth.v)
+     -
+     - 23,175
+     - 5,597
+     - 85
+
+The correlation unit, the result buffer and the register file hold 19,415 of
+the 25,201 cells, and the cells beyond the estimate sit mainly in them. The
+correlation unit takes 10,766 cells, 43% of the units' cells. Each of its two exact
+squared distances needs a square-sum tree (4,178 cells for both), and the rest
+is the selection of the kernel pair from the 720 bits of kernel points, the
+six coordinate differences, the sum, shift and clamp of each distance and the
+two reads of the 64-entry table. The result buffer and the register file are
+stores built from flip-flops. The result buffer's seven entries and output
+register of 200 bits take 1,600 of its 1,611 flip-flops, and its other cells
+are mainly the 7-to-1 selection of 200 bits that loads the output register.
+The register file's 15 kernel points of 48 bits and 64 table entries of 8
+bits take 1,232 of its 1,409 flip-flops.
+
+Growth after synthesis
+----------------------
+
+The routed top of run 011 holds 39,517 standard cells, not counting taps and
+fill. Every command of the flow that adds cells names them, so the cells of
+each database are classed by instance name and, for the cells of synthesis,
+by master. The table below is the output of ``make cell-growth`` on the
+synthesized netlist, the placement from which the tree stage of run 011
+started, and the routed and final databases of that run.
+
+.. generated by make cell-growth (scripts/cell_accounting.py growth)
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - names or masters
+     - 01_synth.v
+     - 05_place.odb
+     - 07_route.odb
+     - 08_final.odb
+   * - logic from synthesis
+     - ``_N_``, not a buffer
+     - 16,129
+     - 16,129
+     - 16,129
+     - 16,129
+   * - synthesis buffers
+     - ``_N_`` buffers
+     - 1,362
+     - 0
+     - 0
+     - 0
+   * - flip-flops
+     - ``DFF*``, ``SDF*`` masters
+     - 5,597
+     - 5,597
+     - 5,597
+     - 5,597
+   * - clock gates from synthesis
+     - ``ICG*`` masters
+     - 85
+     - 85
+     - 85
+     - 85
+   * - clock gate copies
+     - ``ICG*`` masters, ``*_copyN``
+     - 0
+     - 0
+     - 286
+     - 286
+   * - tie cells
+     - ``TIEHI*``, ``TIELO*`` masters
+     - 2
+     - 2
+     - 2
+     - 2
+   * - port buffers
+     - ``input*``, ``output*``
+     - 0
+     - 620
+     - 620
+     - 620
+   * - placement buffers
+     - ``place*``
+     - 0
+     - 3,753
+     - 3,688
+     - 3,688
+   * - slew and wire repair
+     - ``load_slew*``, ``wire*``, ``max_length*``
+     - 0
+     - 314
+     - 399
+     - 399
+   * - setup repair
+     - ``rebuffer*``, ``split*``, ``clone*``
+     - 0
+     - 27
+     - 132
+     - 132
+   * - hold buffers
+     - ``hold*``
+     - 0
+     - 0
+     - 10,666
+     - 10,666
+   * - clock tree builder
+     - ``clkbuf_*``, ``clkload*``, ``delaybuf_*``
+     - 0
+     - 0
+     - 1,797
+     - 1,797
+   * - tile and SRAM clock branches
+     - ``tile_clock_*``, ``register_clock_pad_*``, ``sram_clock_*``, ``trunk_leaf_*``
+     - 0
+     - 0
+     - 107
+     - 107
+   * - scan chain ends
+     - ``scan_out_buffer*``
+     - 0
+     - 9
+     - 9
+     - 9
+   * - others
+     - any other name
+     - 0
+     - 0
+     - 0
+     - 0
+   * - standard cells
+     -
+     - 23,175
+     - 26,536
+     - 39,517
+     - 39,517
+   * - taps and end caps
+     - ``TAP_*``, ``PHY_EDGE_ROW_*`` (``TAPCELL*``)
+     - 0
+     - 15,852
+     - 15,852
+     - 15,852
+   * - fill
+     - ``FILLER*``
+     - 0
+     - 0
+     - 0
+     - 1,926,019
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - added by
+     - stage
+   * - logic from synthesis
+     - ABC, named by Yosys
+     - synthesis
+   * - synthesis buffers
+     - ABC and ``insbuf``, all taken out by ``remove_buffers``
+     - synthesis
+   * - flip-flops
+     - ``dfflibmap``, swapped for their scan twins in the floorplan stage
+     - synthesis
+   * - clock gates from synthesis
+     - the clock gate wrapper
+     - synthesis
+   * - clock gate copies
+     - the tree stage, one copy for each group of up to 16 registers
+     - tree
+   * - tie cells
+     - ``hilomap``
+     - synthesis
+   * - port buffers
+     - ``buffer_ports``
+     - placement
+   * - placement buffers
+     - the electrical repair inside timing-driven global placement
+     - placement
+   * - slew and wire repair
+     - ``repair_design``, for slew and load (``load_slew``) and for long
+       wires (``wire``, ``max_length``)
+     - placement, tree, route
+   * - setup repair
+     - ``repair_timing``, buffers (``rebuffer``, ``split``) and copies
+       of gates (``clone``)
+     - placement, tree, route
+   * - hold buffers
+     - ``repair_timing``
+     - tree, route
+   * - clock tree builder
+     - ``clock_tree_synthesis``, with tree buffers (``clkbuf``), dummy
+       loads (``clkload``) and delay buffers (``delaybuf``)
+     - tree
+   * - tile and SRAM clock branches
+     - the tree stage's own chains to the tile and SRAM clock pins, root pads
+       and trunk leaves
+     - tree
+   * - scan chain ends
+     - the scan stitch
+     - placement
+   * - taps and end caps
+     - ``tapcell``
+     - floorplan
+   * - fill
+     - ``filler_placement``
+     - final
+
+The 16,129 logic cells, 5,597 flip-flops, 85 clock gates and two tie cells of
+synthesis reach the routed layout unchanged in number. Placement takes out the
+1,362 synthesis buffers and adds 4,723 cells of its own, for 26,536. The
+database of the tree stage of run 011 was not kept, so its steps come from its
+log. It removed 81 buffers without loads, added 286 gate copies and 1,906
+buffers for the tree, its branches and one long wire, and reached 28,647
+cells. Its repair then raised the count to 39,253, and the repair after global
+routing added 264 more. The tree stage's log reports 5,087 inserted hold
+buffers, but the routed database holds 10,666, of which the repair after
+global routing reports 129. Of the 16,342 cells gained from synthesis to the
+routed layout, 10,666 are hold buffers, 2,190 belong to the clock tree with
+its branches and gate copies, and 4,848 are port, placement, repair and scan
+buffers, against the 1,362 synthesis buffers that placement took out.
+
 Power grid and IR drop
 ======================
 
@@ -764,14 +1184,32 @@ through M7. The static IR drop limit of 3% per rail is shared between the
 levels because their drops add. A cell inside a tile sees the top drop at the
 tile supply pins plus the tile drop. The tile current flows only a few
 micrometres on its own straps, while the top carries the current of the whole
-engine from the bump feed points, so the split is 0.8% inside the tile and 2.2%
+engine from the bump feed points, so the split is 0.6% inside the tile and 2.4%
 at the top. The top drop is judged from feed points on the M9 straps under the
 supply bumps of the NPU (see :doc:`integration`), and never with the whole
 strap set as the source.
 
 At full rate each ``fakeram_256x128`` takes 1.2 mW and each
 ``fakeregfile_128x64`` 0.6 mW, which is 8 x 1.2 + 9 x 0.6 = 15 mW of macro
-power. The logic power comes from the activity of the bench run workload.
+power. The logic power comes from the activity of the bench run workload. In
+the top's analysis each memory draws the power of its Liberty view plus these
+1.2 or 0.6 mW, so the top's figure is pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - measured
+     - run
+   * - tile
+     - 0.6%
+     - 0.26%, fed at the top's vias onto the tile straps
+     - tile sign-off run
+   * - top
+     - 2.4%
+     - 2.198% on ``VDD``, 1.841% on ``VSS``
+     - whole sign-off run of the third route (run 011)
 
 Vt mix and leakage
 ==================

@@ -1,0 +1,203 @@
+"""Pin table of a hardened block, from its layout database, as reStructuredText for the integration notes.
+
+Run as: openroad -python -no_splash -exit scripts/pin_table.py BLOCK.odb OUT.rst
+"""
+import os
+import re
+import sys
+import textwrap
+
+import odb
+
+SIDES = ("west", "south", "east", "north")
+
+
+def fail(message):
+    sys.exit(f"pin_table: {message}")
+
+
+def microns(value):
+    return f"{value / units:.3f}"
+
+
+if len(sys.argv) != 3:
+    fail("usage: pin_table.py BLOCK.odb OUT.rst")
+odb_path, out_path = sys.argv[1:3]
+if not os.path.isfile(odb_path):
+    fail(f"missing {odb_path}")
+
+db = odb.dbDatabase.create()
+odb.read_db(db, odb_path)
+chip = db.getChip()
+if chip is None or chip.getBlock() is None:
+    fail(f"{odb_path} holds no block")
+block = chip.getBlock()
+units = block.getDbUnitsPerMicron()
+area = block.getDieArea()
+left, bottom, right, top = area.xMin(), area.yMin(), area.xMax(), area.yMax()
+
+
+def shapes(bterm):
+    found = []
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            found.append(box)
+    return found
+
+
+# side of a pin: the one die edge its shape reaches or crosses, with the shape within that edge's span
+def side_of(box):
+    sides = []
+    if box.xMin() <= left and bottom <= box.yMin() and box.yMax() <= top:
+        sides.append("west")
+    if box.xMax() >= right and bottom <= box.yMin() and box.yMax() <= top:
+        sides.append("east")
+    if box.yMin() <= bottom and left <= box.xMin() and box.xMax() <= right:
+        sides.append("south")
+    if box.yMax() >= top and left <= box.xMin() and box.xMax() <= right:
+        sides.append("north")
+    return sides[0] if len(sides) == 1 else None
+
+
+# pins by side
+pins = []
+supplies = {}
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    boxes = shapes(bterm)
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        supplies.setdefault(name, []).extend(boxes)
+        continue
+    if len(boxes) != 1:
+        fail(f"{name} has {len(boxes)} pin shapes, expected one")
+    box = boxes[0]
+    side = side_of(box)
+    if side is None:
+        fail(f"{name} at ({microns(box.xMin())}, {microns(box.yMin())}) to ({microns(box.xMax())}, "
+             f"{microns(box.yMax())}) lies on no single edge of the die")
+    vertical = side in ("west", "east")
+    along = (box.yMin() + box.yMax()) / 2 if vertical else (box.xMin() + box.xMax()) / 2
+    edge = {"west": left, "east": right, "south": bottom, "north": top}[side]
+    width = box.getDY() if vertical else box.getDX()
+    if side == "west":
+        inside, outside = box.xMax() - edge, edge - box.xMin()
+    elif side == "east":
+        inside, outside = edge - box.xMin(), box.xMax() - edge
+    elif side == "south":
+        inside, outside = box.yMax() - edge, edge - box.yMin()
+    else:
+        inside, outside = edge - box.yMin(), box.yMax() - edge
+    if inside <= 0:
+        fail(f"{name} lies outside the die")
+    match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+    direction = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}[bterm.getIoType()]
+    pins.append(dict(name=name, base=base, bit=bit, direction=direction, side=side,
+                     layer=box.getTechLayer().getName(), along=along, edge=edge, width=width,
+                     inside=inside, outside=outside))
+if not pins:
+    fail(f"{odb_path} has no signal pins")
+if not supplies:
+    fail(f"{odb_path} has no supply pins, so it comes from before the power grid stage")
+
+# runs of consecutive bits on one side and layer, at one width and pitch
+runs = []
+for pin in sorted(pins, key=lambda pin: (pin["base"], -1 if pin["bit"] is None else pin["bit"])):
+    if runs:
+        run = runs[-1]
+        last = run[-1]
+        same = (pin["base"] == last["base"] and pin["bit"] is not None and last["bit"] is not None
+                and pin["bit"] == last["bit"] + 1 and pin["direction"] == last["direction"]
+                and all(pin[key] == last[key] for key in ("side", "layer", "width", "edge")))
+        pitch = pin["along"] - last["along"]
+        if same and (len(run) == 1 or pitch == run[1]["along"] - run[0]["along"]):
+            run.append(pin)
+            continue
+    runs.append([pin])
+
+
+def position(pin):
+    if pin["side"] in ("west", "east"):
+        return microns(pin["edge"]), microns(pin["along"])
+    return microns(pin["along"]), microns(pin["edge"])
+
+
+def table(headings, rows):
+    lines.extend([".. list-table::", "   :header-rows: 1", ""])
+    for row in [headings] + rows:
+        lines.append(f"   * - {row[0]}")
+        for cell in row[1:]:
+            lines.append(f"     - {cell}" if cell else "     -")
+    lines.append("")
+
+
+def names(items):
+    quoted = [f"``{item}``" for item in items]
+    return quoted[0] if len(quoted) == 1 else ", ".join(quoted[:-1]) + " and " + quoted[-1]
+
+
+lines = []
+lines.append(f".. Generated by scripts/pin_table.py (make pin-table) from the layout database of {block.getName()},")
+lines.append(f"   die {microns(right - left)} x {microns(top - bottom)} um. Change the script or the layout, not this file.")
+lines.append("")
+rows = []
+for run in sorted(runs, key=lambda run: (SIDES.index(run[0]["side"]), min(pin["along"] for pin in run))):
+    first, last = run[0], run[-1]
+    if len(run) == 1:
+        label = f"``{first['name']}``"
+        x, y = position(first)
+        pitch = ""
+    else:
+        label = f"``{first['name']}`` to ``{last['name']}``"
+        first_x, first_y = position(first)
+        last_x, last_y = position(last)
+        x = first_x if first_x == last_x else f"{first_x} to {last_x}"
+        y = first_y if first_y == last_y else f"{first_y} to {last_y}"
+        pitch = microns(abs(run[1]["along"] - first["along"]))
+    rows.append([label, first["direction"], first["side"], first["layer"], x, y, microns(first["width"]), pitch])
+table(["port", "direction", "side", "layer", "x (um)", "y (um)", "width (um)", "pitch (um)"], rows)
+
+# pin depth, and shapes that reach past the die
+flush = [pin for pin in pins if pin["outside"] <= 0]
+depths = sorted({pin["inside"] for pin in flush})
+sentence = (f"A position is the center of the pin along its edge, with the edge as the other coordinate. Each signal "
+            f"pin is a rectangle of the width shown that reaches {' or '.join(microns(depth) for depth in depths)} um "
+            f"into the block from the edge.")
+overhangs = {}
+for pin in pins:
+    if pin["outside"] > 0:
+        overhangs.setdefault((pin["inside"], pin["outside"]), []).append(pin["name"])
+for (inside, outside), overhanging in sorted(overhangs.items()):
+    sentence += (f" The shapes of {names(overhanging)} reach {microns(inside)} um into the block and "
+                 f"{microns(outside)} um beyond the die edge.")
+lines.extend(textwrap.wrap(sentence, 79))
+lines.append("")
+
+# supply pins
+rows = []
+for name in sorted(supplies):
+    boxes = supplies[name]
+    layers = sorted({box.getTechLayer().getName() for box in boxes})
+    if len(layers) != 1:
+        fail(f"{name} has pins on {', '.join(layers)}, expected one layer")
+    vertical = all(box.getDY() > box.getDX() for box in boxes)
+    horizontal = all(box.getDX() > box.getDY() for box in boxes)
+    if not vertical and not horizontal:
+        fail(f"{name} has pins in both directions")
+    centers = sorted((box.xMin() + box.xMax()) / 2 if vertical else (box.yMin() + box.yMax()) / 2 for box in boxes)
+    steps = {round(b - a) for a, b in zip(centers, centers[1:])}
+    widths = {box.getDX() if vertical else box.getDY() for box in boxes}
+    starts = {box.yMin() if vertical else box.xMin() for box in boxes}
+    ends = {box.yMax() if vertical else box.xMax() for box in boxes}
+    if len(steps) > 1 or len(widths) > 1 or len(starts) > 1 or len(ends) > 1:
+        fail(f"{name} pins are not one regular set of straps")
+    span = f"{microns(starts.pop())} to {microns(ends.pop())}"
+    across = f"{microns(centers[0])} to {microns(centers[-1])}"
+    x, y = (across, span) if vertical else (span, across)
+    pitch = microns(steps.pop()) if steps else ""
+    rows.append([f"``{name}``", layers[0], str(len(boxes)), x, y, microns(widths.pop()), pitch])
+table(["supply", "layer", "straps", "x (um)", "y (um)", "width (um)", "pitch (um)"], rows)
+
+with open(out_path, "w") as out:
+    out.write("\n".join(lines))
+print(f"pin_table: {len(pins)} signal pins in {len(runs)} rows, {len(supplies)} supplies, written to {out_path}")
