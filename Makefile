@@ -1,7 +1,7 @@
 FLOW_LEVELS := kpc_tile kpc_engine
 # the signed-off database of each level
 FINAL_STAGE_kpc_tile := 08_final
-FINAL_STAGE_kpc_engine := 08_final
+FINAL_STAGE_kpc_engine := 09_eco
 kpc_engine_json := design.json
 kpc_engine_sdc := constraints/kpc_engine.func.sdc
 kpc_engine_floorplan_inputs := flow/kpc_engine/macros.tcl
@@ -13,6 +13,9 @@ kpc_engine_views := $(foreach view,kpc_tile.lef kpc_tile_SS.lib kpc_tile_TT.lib 
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/accounting.mk
+include scripts/docs.mk
+include scripts/views.mk
 
 # continuous integration
 # Function checks on the RTL, the tile through placement, both levels' constraints by the early sign-off run, and
@@ -36,26 +39,48 @@ ci-floorplan: ci-tile
 	openroad -python -no_splash -exit flow/check_floorplan.py build/kpc_tile/05_place.odb
 
 # whole sign-off: every level from RTL to GDS, the sign-off runs and the own checks
-.PHONY: signoff signoff-tile signoff-engine own-checks
-signoff: signoff-tile signoff-engine own-checks
+# The tile's sign-off run goes beside the top's build, and the top's own checks beside its sign-off run. Each part
+# records its exit status and the times it started and ended in build/status/, and the target fails at the end unless
+# every part passed.
+STATUS_DIR := build/status
+record_status = start=$$(date +%s); $(1); status=$$?; \
+  echo "$(2) $$status $$start $$(date +%s)" > $(STATUS_DIR)/$(2); \
+  echo "$(2): exit $$status after $$(( $$(date +%s) - start )) s"
 
-signoff-tile:
-	$(MAKE) kpc_tile-final kpc_tile-abstract
-	signoff run signoff/kpc_tile.toml -j 8
+.PHONY: signoff signoff-parts tile-build engine-build tile-signoff engine-signoff tile-checks engine-checks flat-checks \
+  views-part
+signoff:
+	@rm -rf $(STATUS_DIR) && mkdir -p $(STATUS_DIR)
+	-$(MAKE) -k -j4 signoff-parts
+	@cat $(STATUS_DIR)/*
+	@test -z "$$(awk '$$2 != 0' $(STATUS_DIR)/*)" && test $$(ls $(STATUS_DIR) | wc -l) -eq 8
 
-signoff-engine: signoff-tile
-	$(MAKE) kpc_engine-final
-	signoff run signoff/kpc_engine.toml -j 8
+signoff-parts: tile-signoff engine-signoff tile-checks engine-checks flat-checks views-part
 
-own-checks: signoff-engine
-	$(MAKE) check-xprop
-	$(MAKE) check-scan LEVEL=kpc_tile
-	$(MAKE) check-scan LEVEL=kpc_engine
-	$(MAKE) check-util LEVEL=kpc_tile
-	$(MAKE) check-util LEVEL=kpc_engine
-	$(MAKE) check-vt LEVEL=kpc_tile
-	$(MAKE) check-vt LEVEL=kpc_engine
-	$(MAKE) -j4 check-flat
+tile-build:
+	@mkdir -p $(STATUS_DIR)
+	@$(call record_status,$(MAKE) kpc_tile-final kpc_tile-abstract,tile_build)
+
+engine-build: tile-build
+	@$(call record_status,$(MAKE) kpc_engine-eco,engine_build)
+
+tile-signoff: tile-build
+	@$(call record_status,signoff run signoff/kpc_tile.toml -j 4,tile_signoff)
+
+engine-signoff: engine-build
+	@$(call record_status,signoff run signoff/kpc_engine.toml -j 8,engine_signoff)
+
+tile-checks: tile-build
+	@$(call record_status,$(MAKE) -k check-scan check-util check-vt LEVEL=kpc_tile,tile_checks)
+
+engine-checks: engine-build
+	@$(call record_status,$(MAKE) -k check-xprop check-scan check-util check-vt LEVEL=kpc_engine,engine_checks)
+
+flat-checks: tile-signoff engine-signoff
+	@$(call record_status,$(MAKE) -j4 check-flat,flat_checks)
+
+views-part: engine-build
+	@$(call record_status,$(MAKE) views,views)
 
 # the tile's supply feed points, from the top's grid over the first tile
 .PHONY: tile-feeds

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/kpc_engine/01_synth.v"
-odb = "build/kpc_engine/08_final.odb"
-gds = "build/kpc_engine/08_final.gds"
+odb = "build/kpc_engine/09_eco.odb"
+gds = "build/kpc_engine/09_eco.gds"
 
 [[mode]]
 name = "func"
