@@ -94,8 +94,13 @@ bump-feeds: build/kpc_engine/04_pdn.odb
 	openroad -python -no_splash -exit flow/kpc_engine/bump_feeds.py build/kpc_engine/04_pdn.odb \
 	  signoff/kpc_engine.feeds.toml
 
-# routed pictures for the README, drawn from each level's final GDS
+# routed pictures for the README, drawn from each level's signed-off database
 .PHONY: pictures
 pictures:
-	$${PYTHON_EXE:-python3} flow/common/layout_image.py build/kpc_tile/08_final.gds doc/images/kpc_tile_final.png 900
-	$${PYTHON_EXE:-python3} flow/common/layout_image.py build/kpc_engine/08_final.gds doc/images/kpc_engine_final.png 900
+	@mkdir -p build/pictures
+	ODB=build/kpc_tile/$(FINAL_STAGE_kpc_tile).odb BOXES=build/pictures/kpc_tile.txt \
+	  openroad -exit -no_splash flow/common/layout_boxes.tcl > build/pictures/kpc_tile.log
+	$${PYTHON_EXE:-python3} flow/common/layout_image.py build/pictures/kpc_tile.txt doc/images/kpc_tile_final.png 900
+	ODB=build/kpc_engine/$(FINAL_STAGE_kpc_engine).odb BOXES=build/pictures/kpc_engine.txt \
+	  openroad -exit -no_splash flow/common/layout_boxes.tcl > build/pictures/kpc_engine.log
+	$${PYTHON_EXE:-python3} flow/common/layout_image.py build/pictures/kpc_engine.txt doc/images/kpc_engine_final.png 1200
