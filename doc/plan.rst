@@ -865,9 +865,9 @@ Units at synthesis
 The flat netlist cannot be split by instance name. Of its 23,175 cells,
 17,493 carry the names that ABC gives them (``_N_``), and a register is named
 after the wire it drives, which is often a wire of the top itself. The units
-are therefore counted on a synthesis of their own
-(``scripts/cell_accounting.tcl``), which runs the flow's synthesis steps on the
-same RTL and settings but keeps every module boundary. Nothing is optimized
+are therefore counted on a second run of the flow's synthesis on the same RTL
+and settings, in which every module keeps its boundary
+(``SYNTH_KEEP_HIERARCHY``). Nothing is optimized
 across a boundary, so this synthesis gives 25,201 cells and 5,633 flip-flops,
 8.7% more cells than the flat netlist, and the unit figures overstate the flat
 ones by about as much. The table below is the output of ``make cell-units``

@@ -7,12 +7,13 @@ ACCOUNTING_DATABASES ?= $(foreach stage,$(ACCOUNTING_STAGES),build/kpc_engine/$(
 .PHONY: cell-accounting cell-units cell-growth
 cell-accounting: cell-units cell-growth
 
-# The units come from a synthesis of their own that keeps every module boundary, and the flat netlist is counted
-# beside them for the total.
+# The units come from the flow's synthesis with every module boundary kept, and the flat netlist is counted beside
+# them for the total.
 cell-units:
 	@mkdir -p $(ACCOUNTING_DIR)
-	FLOW_CONFIG=flow/kpc_engine/config.tcl STAT_JSON=$(ACCOUNTING_DIR)/units.json RTL_FILES="$(kpc_engine_rtl)" \
-	  RTL_INC="$(kpc_engine_inc)" $(YOSYS) -c scripts/cell_accounting.tcl > $(ACCOUNTING_DIR)/units_synth.log 2>&1
+	LEVEL=kpc_engine OUT_DIR=$(ACCOUNTING_DIR) FLOW_CONFIG=flow/kpc_engine/config.tcl SYNTH_KEEP_HIERARCHY=1 \
+	  STAT_JSON=$(ACCOUNTING_DIR)/units.json RTL_FILES="$(kpc_engine_rtl)" RTL_INC="$(kpc_engine_inc)" \
+	  $(YOSYS) -c flow/common/synth.tcl > $(ACCOUNTING_DIR)/units_synth.log 2>&1
 	python3 scripts/cell_accounting.py --output $(ACCOUNTING_DIR)/units.rst units $(ACCOUNTING_DIR)/units.json \
 	  $(ACCOUNTING_NETLIST)
 	@cat $(ACCOUNTING_DIR)/units.rst

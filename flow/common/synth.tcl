@@ -20,7 +20,13 @@ foreach {name files} $macro_libs {
 }
 
 # design
+# The cell accounting of the units asks for every module boundary to be kept (SYNTH_KEEP_HIERARCHY) and for
+# per-module statistics in place of the netlist. Nothing is then optimized across a boundary.
+set keep_hierarchy [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)}]
 set slang_args [list --top $design_name --ignore-assertions --threads 1]
+if {$keep_hierarchy} {
+  lappend slang_args --keep-hierarchy
+}
 foreach module $synth_blackboxes {
   lappend slang_args --blackboxed-module $module
 }
@@ -48,7 +54,7 @@ if {$synth_keep_registers} {
 
 # generic synthesis
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -flatten -top $design_name -run :fine -extra-map $kogge_stone
+synth {*}[expr {$keep_hierarchy ? "" : "-flatten"}] -top $design_name -run :fine -extra-map $kogge_stone
 synth -top $design_name -run fine: -extra-map $kogge_stone {*}$synth_args
 chformal -remove
 opt -purge
@@ -61,8 +67,10 @@ if {$synth_adder_map} {
 }
 
 # registers keep the names of their RTL signals
-splitnets
-yosys rename -wire -suffix _reg t:*DFF*
+if {!$keep_hierarchy} {
+  splitnets
+  yosys rename -wire -suffix _reg t:*DFF*
+}
 
 # flip-flops and logic
 set dont_use_args {}
@@ -93,6 +101,13 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$min_buffer
+
+# per-module statistics of the accounting
+if {$keep_hierarchy} {
+  check -assert -mapped
+  tee -q -o $::env(STAT_JSON) stat -json -top $design_name {*}$liberty_args
+  return
+}
 
 # reports and netlist
 tee -o $out_dir/reports/01_synth_check.txt check
