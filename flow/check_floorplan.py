@@ -5,6 +5,7 @@ Run as: openroad -python -no_splash flow/check_floorplan.py build/LEVEL/05_place
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 import odb
@@ -13,12 +14,14 @@ import odb
 TARGETS = {
     "kpc_tile": {
         "utilization": 0.58,
+        "placed_growth": 1.085,
         "max_layer": "M6",
         "signal_sides": {"*": "south"},
         "chains": 1,
     },
     "kpc_engine": {
         "utilization": 0.52,
+        "placed_growth": 1.0,
         "max_layer": "M7",
         "signal_sides": {
             "nbr_*": "west", "res_*": "east", "wgt_*": "south centre",
@@ -27,7 +30,8 @@ TARGETS = {
         "chains": 9,
     },
 }
-# the same band as scripts/utilization.tcl, which holds the routed levels to the target
+# the same band as scripts/utilization.tcl, which holds the routed levels to the target; the tile's cells grow by
+# about 8.5% from placement to the routed layout, from the clock tree, repair and hold buffers
 UTILIZATION_TOLERANCE = 0.03
 ASPECT_RANGE = (1.8, 2.2)
 MIN_HALO_UM = 2.0
@@ -80,7 +84,7 @@ def check_outline(block, macros, cells, targets, growth, report, um):
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
     utilization = (cell_area + macro_area) / core_area
-    # a placed level still lacks the growth that its floorplan sets aside for the tree and repair
+    # a placed level still lacks the growth that the tree and repair add before the routed target
     target = targets["utilization"] / growth
     report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"utilization {100 * utilization:.1f}% (cells and taps {cell_area / um / um:.0f} um2, macros "
@@ -89,6 +93,21 @@ def check_outline(block, macros, cells, targets, growth, report, um):
     aspect = core.dx() / core.dy()
     report.check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
                  f"core {core.dx() / um:.1f} x {core.dy() / um:.1f} um, aspect {aspect:.2f}:1")
+    die = block.getDieArea()
+    die_area = die.dx() * die.dy() / um / um
+    limit = die_area_goal(block.getName())
+    report.check(limit is not None and die_area <= limit,
+                 f"die {die.dx() / um:.3f} x {die.dy() / um:.3f} um, {die_area:.1f} um2, goal at most {limit} um2")
+
+
+def die_area_goal(level):
+    limits = Path("signoff") / f"{level}.limits.toml"
+    if not limits.is_file():
+        return None
+    for goal in tomllib.loads(limits.read_text()).get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            return goal.get("max")
+    return None
 
 
 def check_macros(macros, cells, report, um):
@@ -293,11 +312,7 @@ def check_database(path):
     um = block.getDbUnitsPerMicron()
 
     settings = flow_settings(level)
-    report.check(abs(float(settings.get("core_utilization", "nan")) - targets["utilization"]) < 1e-6,
-                 f"flow setting core_utilization {settings.get('core_utilization')}")
-    growth = float(settings.get("core_growth", "1.0"))
-    report.check(1.0 <= growth <= 1.15, f"flow setting core_growth {growth}, allowance from 1.0 to 1.15")
-    report.check(settings.get("core_aspect") == "0.5", f"flow setting core_aspect {settings.get('core_aspect')}")
+    growth = targets["placed_growth"]
     report.check(settings.get("max_routing_layer") == targets["max_layer"],
                  f"flow setting max_routing_layer {settings.get('max_routing_layer')}, limit {targets['max_layer']}")
 

@@ -31,6 +31,24 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/07_conges
 estimate_parasitics -global_routing
 report_corners 07_repair
 
+# a second hold round on the routes of the first one's buffers
+# The first round ends on its own estimate of the new buffers' wires: in the top's third route it reported 10.9 ps
+# of hold slack at FF, and after legalization and the incremental global route the same stage read -25.4 ps. A level
+# asks for the round with route_second_hold.
+if {[info exists route_second_hold] && $route_second_hold
+  && [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]] < $hold_margin} {
+  global_route -start_incremental
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  if {[info exists max_displacement]} {
+    detailed_placement -max_displacement $max_displacement
+  } else {
+    detailed_placement
+  }
+  global_route -end_incremental -congestion_report_file $out_dir/reports/07_congestion_hold.rpt
+  estimate_parasitics -global_routing
+  report_corners 07_hold
+}
+
 # antennas
 # The diode search runs only on a hit, since this kit's LEF gives no antenna rules and no diode cell.
 if {[check_antennas -report_file $out_dir/reports/07_global_antennas.txt]} {

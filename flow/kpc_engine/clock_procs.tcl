@@ -141,3 +141,130 @@ proc balance_tile_chains {due rounds} {
     estimate_parasitics -placement
   }
 }
+
+# A gate copy gets an enable gate of its own, a twin of the one that drives the original gate's enable, placed beside
+# it. In the top's third route a single AO21x1 drove 13 copies of a register file gate across the spine at 339 ps of
+# slew, with the reset among its inputs.
+proc copy_enable_gate {copy name x y} {
+  set block [ord::get_db_block]
+  set enable [$copy findITerm ENA]
+  set net [$enable getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set driver [driver_of $net]
+  if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} return
+  # An enable that comes from a port keeps one gate: its twins would load the port's net, which the input budget
+  # leaves no time for: in the trial that copied them, nbr_valid missed its pin register by 23.9 ps.
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [from_port [$iterm getNet]]} return
+  }
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$twin findITerm [[[$driver getFirstOutput] getMTerm] getName]] connect $output
+  $enable disconnect
+  $enable connect $output
+  $twin setLocation [expr {int($x)}] [expr {int($y)}]
+  $twin setPlacementStatus PLACED
+}
+
+# registers reached from a port's pin through buffers and inverters, clock gates left out
+proc port_registers {iterm direction {depth 0}} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    return {}
+  }
+  if {[$master isSequential]} {
+    return [list $inst]
+  }
+  if {$depth > 12 || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+    return {}
+  }
+  set found {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$pin isInputSignal] != ($direction eq "out")} continue
+    foreach next [$net getITerms] {
+      if {[$next isInputSignal] == ($direction eq "in") && [$next getInst] ne $inst} {
+        lappend found {*}[port_registers $next $direction [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc interface_registers {prefix} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match ${prefix}_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal] == ($direction eq "in")} {
+        lappend found {*}[port_registers $iterm $direction]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# spread of an interface's port registers around the mean of all registers, with the early ones listed
+proc report_port_registers {prefix mean window} {
+  set arrivals {}
+  foreach inst [interface_registers $prefix] {
+    lappend arrivals [list [pin_arrival [$inst findITerm CLK]] $inst]
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 125 "no port registers found for ${prefix}_*"
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set early {}
+  set late 0
+  foreach entry $arrivals {
+    if {[lindex $entry 0] < $mean - $window} {
+      lappend early [lindex $entry 1]
+    } elseif {[lindex $entry 0] > $mean + $window} {
+      incr late
+    }
+  }
+  utl::info FLW 124 [format "%s_* port registers: %d, from %.1f to %.1f ps at SS against a mean of %.1f, %d early and %d late by more than %.1f ps" \
+    $prefix [llength $arrivals] [lindex $arrivals 0 0] [lindex $arrivals end 0] $mean [llength $early] $late $window]
+  return $early
+}
+
+# clock pins of the registers and macros below a clock net, through the tree's buffers and inverters
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && [regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[clock_sinks [$output getNet]]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# whether a net is driven from a port, through the port's buffers
+proc from_port {net {depth 0}} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  set driver [driver_of $net]
+  if {$depth > 4 || $driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [from_port [$iterm getNet] [expr {$depth + 1}]]
+    }
+  }
+  return 0
+}

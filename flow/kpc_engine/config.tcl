@@ -43,8 +43,6 @@ dict set macro_libs kpc_tile [dict create \
   FF $tile_views/kpc_tile_FF.lib]
 
 # floorplan
-set core_utilization 0.52
-set core_aspect 0.5
 set core_margin 2.16
 set tile_channel_max 10.0
 set macro_halo 2.0
@@ -70,12 +68,14 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # repair after the tree
 # Setup keeps 20 ps for the move back to RVT and for the step from estimated to extracted wires.
 set setup_margin 20
-# Hold read about 20 ps worse once routed and extracted than in the repair after the tree, and again from global
-# route to detailed route (the top's first route: +4.3, -1.7 and -14.1 ps at FF). The margin is taken after the
-# tree, where repair times on placement wires and is quick. Repair on global-route wires reroutes each changed net:
-# there it placed about 10 buffers a minute, so it keeps a smaller margin for what is left.
-set hold_margin 25
+# Hold read about 20 ps worse once routed and extracted than in the repair after the tree (the top's first route:
+# +4.3, -1.7 and -14.1 ps at FF), so the tree stage first repaired to 25 ps. That put hold buffers on nearly every
+# scan input: 9,850 buffers on 5,532 endpoints in the trial of the fourth route's tree, a quarter of the top's cells,
+# packed beside the flip-flops where the router's first pass left most of its 11,219 markers (M2 end-of-line and
+# spacing). The tree stage now repairs to 12 ps, and the route stage repairs on global-route wires in two rounds.
+set hold_margin 12
 set route_hold_margin 15
+set route_second_hold 1
 
 # routing and later stages
 # Signals stay on M2 to M7, under the M8 and M9 supply mesh.
@@ -100,7 +100,6 @@ if {[info exists ::env(TILE_GDS)]} {
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 
 # routed ECO
-# Hold at the fast corner read 2.6 ps worse in sign-off than in the final stage (the top's first whole run), so the
-# ECO repairs to 15 ps. The reset synchronizer's clock pins were 82 ps against the 60 ps clock slew limit.
-set eco_hold_margin 15
-set eco_clock_pins {u_reset_sync.s1_reg/CLK u_reset_sync.s2_reg/CLK}
+# Hold at the fast corner read 2.6 ps worse in sign-off than in the final stage (the top's first whole run). Every
+# buffer that the ECO adds sends the whole die through the router again, so it repairs to 5 ps only.
+set eco_hold_margin 5

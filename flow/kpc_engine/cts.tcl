@@ -64,6 +64,8 @@ foreach inst [$block getInsts] {
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
+    lassign [group_centre $group] x y
+    copy_enable_gate $copy "[$inst getName]_enable$index" $x $y
     set copy_net [odb::dbNet_create $block "[$output getName]_copy$index"]
     $copy_net setSigType CLOCK
     [$copy findITerm GCLK] connect $copy_net
@@ -71,7 +73,6 @@ foreach inst [$block getInsts] {
       $sink disconnect
       $sink connect $copy_net
     }
-    lassign [group_centre $group] x y
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     incr copies
@@ -80,6 +81,11 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement -max_displacement $max_displacement
 utl::info FLW 110 "$gates clock gates with more than $gate_fanout registers or wider than $gate_span um, $copies copies added"
+
+# The copies' enable gates load the nets in front of them, the reset among them.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $max_displacement
 
 # tile and SRAM clock pins off the net
 # The builder puts macros on a tree of its own together with the clock gates and balances it to their pins. A tile's
@@ -156,6 +162,40 @@ estimate_parasitics -placement
 
 
 set registers [report_register_arrivals "register tree"]
+
+# gated branches
+# A clock gate copy whose registers arrive well ahead of the tree's mean gets a delay buffer in front of its clock pin.
+# In the top's third route a correlation unit register was captured 70 ps ahead of its launch. Only the outliers are
+# padded, against the mean of the tree as built: a trial that padded every gate copy below the mean chased the mean
+# upwards and widened the spread.
+set gate_window 35.0
+set gate_target $registers
+set gate_pads 0
+for {set round 0} {$round < 2} {incr round} {
+  set early {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set arrivals {}
+    foreach iterm [clock_sinks [[$inst findITerm GCLK] getNet]] {
+      lappend arrivals [pin_arrival $iterm]
+    }
+    if {[llength $arrivals] && [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] < $gate_target - $gate_window} {
+      lappend early $inst
+    }
+  }
+  if {![llength $early]} break
+  foreach inst $early {
+    set pin [$inst findITerm CLK]
+    lassign [iterm_point $pin] x y
+    set pad [add_buffer BUFx2_ASAP7_75t_R "gate_clock_pad_$gate_pads" [$pin getNet] $x $y]
+    $pin disconnect
+    $pin connect [[$pad findITerm Y] getNet]
+    incr gate_pads
+  }
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+  set registers [report_register_arrivals "register tree after $gate_pads clock gate pads"]
+}
 
 
 
@@ -319,15 +359,63 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# port registers
+# Sign-off holds every register on a port path to 5% of the period (46.9 ps) of the mean register arrival. Each
+# interface's registers are balanced as one group: an early one gets a delay buffer in front of its clock pin, up to
+# three rounds. Late ones are only reported, since the leaves cannot be made faster here.
+set port_window 30.0
+set port_pads 0
+for {set round 0} {$round < 3} {incr round} {
+  set early {}
+  foreach prefix {nbr wgt res} {
+    lappend early {*}[report_port_registers $prefix $registers $port_window]
+  }
+  if {![llength $early]} break
+  foreach inst $early {
+    set pin [$inst findITerm CLK]
+    lassign [iterm_point $pin] x y
+    set pad [add_buffer $pad_buffer "port_clock_pad_$port_pads" [$pin getNet] $x $y]
+    $pin disconnect
+    $pin connect [[$pad findITerm Y] getNet]
+    incr port_pads
+  }
+  global_connect
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+  set registers [report_register_arrivals "registers after $port_pads port register pads"]
+}
+
 report_corners 06_cts_tree
 write_db $out_dir/06_cts_tree.odb
 
 # setup and hold repair at both corners
 # Most hold repairs are single buffers on scan inputs between registers of different branches. The top holds few
 # cells in a large core, so repair may add buffers up to 40% of the instances rather than the default 20%.
+repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 40
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
+
+# launch and capture clocks of the worst paths
+# A capture clock well ahead of its launch clock points at a gated branch that the tree left early. The paths are
+# read out first, since an arrival query frees them.
+set worst {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+  set capture [get_property $path endpoint_clock_pin]
+  lappend worst [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [expr {$capture eq "" ? "" : [get_full_name $capture]}] [get_full_name [get_property $path endpoint]]]
+}
+set file [open $out_dir/reports/06_cts_clock_arrivals.txt w]
+puts $file "slack launch capture startpoint endpoint"
+foreach row $worst {
+  lassign $row slack start capture end
+  set launch [get_pins -quiet [file dirname $start]/CLK]
+  set launch [expr {$launch eq "" ? "-" : [format %.1f [get_property $launch arrival_max_rise]]}]
+  set capture [expr {$capture eq "" ? "-" : [format %.1f [get_property [get_pins $capture] arrival_max_rise]]}]
+  puts $file [format "%.1f %s %s %s %s" $slack $launch $capture $start $end]
+}
+close $file
 
 # checks
 global_connect

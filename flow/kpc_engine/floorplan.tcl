@@ -10,7 +10,7 @@ set_wire_parasitics
 source flow/common/scan_replace.tcl
 
 # areas by kind
-# Utilization counts standard cells, SRAM macros and the tile footprints over the core, so all three set its size.
+# Utilization counts standard cells, SRAM macros and the tile footprints over the core.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -30,15 +30,17 @@ foreach inst [$block getInsts] {
 utl::info FLW 50 [format "cells %.1f um2, SRAM macros %.1f um2, tiles %.1f um2" $cell_area $sram_area $tile_area]
 
 # core outline
-# The core holds all three at the planned utilization, 2:1, in whole rows and sites.
+# The outline is fixed, so that a change of the netlist moves neither the die nor the pins and the feed points. It is
+# the outline of the third route, whose cells, SRAM macros and tile footprints took 53.5% of the core, in whole rows
+# of 0.270 um and sites of 0.054 um. Its die of 142,809 um2 is within the goal of 146,900 um2.
 set row_height 0.270
 set site_width 0.054
-set core_area [expr {($cell_area + $sram_area + $tile_area) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area * $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set core_width 527.796
+set core_height 264.060
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-utl::info FLW 51 [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+utl::info FLW 51 [format "core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% utilization" $core_width $core_height \
+  $die_width $die_height [expr {100 * ($cell_area + $sram_area + $tile_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -53,8 +53,10 @@ set middle [expr {([lindex $gaps 2 0] + [lindex $gaps 2 1]) / 2}]
 set m7_pitch 0.064
 set m7_offset 0.016
 set clock_x [expr {$m7_offset + $m7_pitch * round(($middle - $m7_offset) / $m7_pitch)}]
-place_pin -pin_name clk -layer M7 -location [list $clock_x $die_height] -pin_size {0.032 0.48}
-place_pin -pin_name rst_n -layer M7 -location [list [expr {$clock_x + 1.024}] $die_height] -pin_size {0.032 0.48}
+# The location is the pin's centre, so it stands half a pin length below the edge, inside the die.
+set pin_y [expr {$die_height - 0.24}]
+place_pin -pin_name clk -layer M7 -location [list $clock_x $pin_y] -pin_size {0.032 0.48}
+place_pin -pin_name rst_n -layer M7 -location [list [expr {$clock_x + 1.024}] $pin_y] -pin_size {0.032 0.48}
 
 # interface groups, each in bit order
 proc constrain_group {edge start end ports} {

@@ -11,6 +11,37 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 remove_buffers
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+# ready flip-flops at their pins
+# A ready output has only the period less its output delay and the setup uncertainty (299.5 ps for nbr_ready) from
+# the mean clock, while the logic in front of its flip-flop has the whole cycle. The placer put the nbr_ready
+# flip-flop 233 um from its pin in the third route, so each flip-flop and the inverter behind it are moved beside
+# the pin, and the cycle's logic crosses the spine instead.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port {nbr_ready wgt_ready} {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2 * $units), [$core xMax] - 2 * $units)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $units), [$core yMax] - 2 * $units)}]
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 126 "$port has no flip-flop behind it"
+    }
+    $driver setLocation [expr {int($x)}] [expr {int($y)}]
+    utl::info FLW 127 "[$driver getName] ([[$driver getMaster] getName]) moved beside $port"
+    if {[[$driver getMaster] isSequential]} break
+    set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  }
+}
+
 source flow/kpc_engine/scan_stitch.tcl
 
 # ports and electrical repair

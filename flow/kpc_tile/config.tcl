@@ -16,12 +16,6 @@ set synth_adder_map 0
 set synth_keep_registers 0
 
 # floorplan
-set core_utilization 0.58
-# Cell area grew by 10.2% from the scan netlist to the routed tile (runs/003: 58% planned, 63.9% routed), from clock
-# buffers, repair and Vt swaps. The core is sized for the synthesized area times this allowance, so that the routed
-# tile lands near the planned figure and the placed one stays inside the check's band.
-set core_growth 1.085
-set core_aspect 0.5
 set core_margin 1.08
 set macro_lefs {}
 set macro_libs {}

@@ -10,8 +10,9 @@ set_wire_parasitics
 source flow/common/scan_replace.tcl
 
 # core outline
-# The core is sized on the cell area with scan flip-flops in, grown by the allowance for the tree and repair, at the
-# planned utilization and 2:1, in whole rows and sites.
+# The outline is fixed, so that a change of the netlist moves neither the die nor the pins. It is the outline of the
+# signed-off tile, whose cells took 58.5% of the core, in whole rows of 0.270 um and sites of 0.054 um. Its die of
+# 6,868 um2 is within the goal of 6,930 um2.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -19,14 +20,12 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
-set cell_area [expr {$cell_area * $core_growth}]
-set row_height 0.270
-set site_width 0.054
-set core_height [expr {$row_height * round(sqrt($cell_area / $core_utilization * $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($cell_area / $core_utilization / $core_height / $site_width)}]
+set core_width 113.994
+set core_height 56.970
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-utl::info FLW 30 [format "cell area with allowance %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+utl::info FLW 30 [format "cell area %.1f um2, core %.3f x %.3f um, %.1f%% utilization" $cell_area $core_width \
+  $core_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
