@@ -16,6 +16,7 @@ include scripts/checks.mk
 include scripts/accounting.mk
 include scripts/docs.mk
 include scripts/views.mk
+include scripts/vt_leakage.mk
 
 # continuous integration
 # Function checks on the RTL, the tile through placement, both levels' constraints by the early sign-off run, and

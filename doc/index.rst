@@ -11,4 +11,5 @@ ASAP7 at a 937.5 ps clock.
    plan
    interface
    integration
+   leakage
    design_review

@@ -10,7 +10,7 @@ FLOW_INPUTS_floorplan := flow/common/scan_replace.tcl
 FLOW_INPUTS_place := flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/image.py
 FLOW_INPUTS_cts := flow/common/corners.tcl
 FLOW_INPUTS_route := flow/common/corners.tcl
-FLOW_INPUTS_final := flow/common/corners.tcl flow/common/vt_recover.tcl flow/common/final_views.tcl
+FLOW_INPUTS_final := flow/common/corners.tcl flow/common/vt_recover.tcl flow/common/vt_procs.tcl flow/common/final_views.tcl
 FLOW_INPUTS_eco := flow/common/corners.tcl flow/common/final_views.tcl
 
 .PHONY: FORCE
