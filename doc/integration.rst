@@ -470,16 +470,16 @@ signed off (run 005).
        top's own
      - run 011
 
-A tree stage that also groups each clock gate's registers by spread and feeds
-each SRAM clock pin through a buffer at its tree net gives +15.7 ps of setup
-at SS on placement wires in a trial from the placement of run 011, but it has
-not been routed. In run 011 the repair after global routing ended about 35 ps
-short of its own estimate of hold once its buffers were routed.
+The fourth route, from the tree stage that splits gate copies by spread, was
+stopped in its detailed route and has no routed database (run 012). The
+scripts of the next rebuild, which address the misses above at their causes,
+are tried through global routing only (run 012).
 
 The following weaknesses also stand.
 
-* ``clk`` and ``rst_n`` are placed centered on the north edge, so half of each
-  pin shape lies 0.240 um outside the die (see `Pins`_).
+* In the layouts of run 011, ``clk`` and ``rst_n`` are placed centered on the
+  north edge, so half of each pin shape lies 0.240 um outside the die (see
+  `Pins`_). The pin script of the next rebuild places them inside the die.
 * The path for fewer than 16 lanes is not written. ``LANES`` sizes the lanes,
   and any value other than 16 stops elaboration.
 * Two mutants survive that no legal input can reach. One inverts a feature

@@ -439,7 +439,9 @@ buffer. Their delays below are read from the SS Liberty files and carry the
 
 The ready flip-flop, its inverter and the port buffer are therefore placed at
 the west pin, and the flip-flop is clocked from a leaf whose arrival is near
-the registers' mean. The top's third route (run 011) missed this path by
+the registers' mean. The placement stage moves them there after global
+placement, and ``wgt_ready``'s alike, so that the cycle's logic in front of the
+flip-flop crosses the spine instead. The top's third route (run 011) missed this path by
 24.4 ps in its sign-off run. Timed on that route's final database at SS, the
 flip-flop stood 233 um east of its pin in the middle of the spine, its clock
 arrived 29 ps after the mean, and the buffered wire to the pin took 190 ps.
@@ -528,8 +530,13 @@ The top's tree is built in three parts. Every clock gate whose registers
 number more than 16, or spread more than 15 um either way, is first copied
 once for each group of up to 16 of them within 15 um, and each copy is placed
 among its group, so that gated and ungated registers sit at the same depth and
-no register hangs far from its gate. The tree builder then builds an LVT tree to the registers and the
-clock gates alone. Each tile clock pin gets a chain of LVT buffers of its own
+no register hangs far from its gate. Each copy gets its own copy of the gate
+that drives the enable, placed beside it, so that no enable net crosses the
+spine, and slew is repaired after copying. An enable that comes from a port
+keeps one gate, because its copies would load the port's net within the input
+budget. The tree builder then builds an LVT tree to the registers and the
+clock gates alone. A gate copy whose registers arrive more than 35 ps ahead of
+the tree's mean gets a delay buffer in front of its clock pin. Each tile clock pin gets a chain of LVT buffers of its own
 from the port, about one every 60 um, padded until the pin leads the
 registers' mean by the tile's insertion delay (the middle of the min and max
 clock tree path of its slow view). Where no chain can lead by that much, the
@@ -540,8 +547,11 @@ the SRAMs' 50 ps of hold and shortens their read paths; the buffer beside the
 SRAM keeps the routed wire into the pin's 25 fF short, and the one at the tree
 net keeps the long wire off that net. A tree net feeds at most two pins, and a
 pin that comes out more than 8 ps late once all have joined is fed again from
-an earlier net. Flat timing across both levels checks the
-result.
+an earlier net. The port registers of each interface are then compared with
+the registers' mean as one group, and any that arrives more than 30 ps early
+gets a delay buffer in front of its clock pin, since sign-off holds every port
+register to 5% of the period (46.9 ps) of the mean. Flat timing across both
+levels checks the result.
 
 The two clocks meet only in the register crossing. Every path between them is
 constrained with a datapath-only maximum delay of one ``clk`` period in each
@@ -768,9 +778,9 @@ core (run 011). At 52% they need a core of 143,429 um\ :sup:`2`, which is
 535.518 x 267.840 um. With the 2.16 um margin the die is 539.838 x 272.160 um,
 or 146,922 um\ :sup:`2`, which the goal rounds to 146,900 um\ :sup:`2`.
 
-The floorplan scripts will set both outlines as fixed numbers instead of
-sizing them from the synthesized cell area, so that a change of the netlist
-cannot move an outline past its goal. The numbers are the present outlines,
+The floorplan scripts set both outlines as fixed numbers instead of sizing
+them from the synthesized cell area, so that a change of the netlist cannot
+move an outline, the pins or the feed points. The numbers are the present outlines,
 which lie inside both goals and leave the layouts unchanged. The tile core is
 211 rows by 2,111 sites and the top core 978 rows by 9,774 sites.
 

@@ -200,5 +200,41 @@ is linked from the first column.
      - 0
      - 0
      - 5873.9
+   * - :doc:`012-engine-fourth-route-stopped`, tile whole sign-off on the limits of RTL freeze
+     - kpc_tile
+     - 08_final, SIGNOFF PASS (27 passed)
+     - 10.5
+     - 0
+     - 6.8
+     - 0
+     - 0
+     - 3800.4
+   * - :doc:`012-engine-fourth-route-stopped`, fourth route (stopped by the out-of-memory killer)
+     - kpc_engine
+     - 07_route, second detailed-route pass (11,219 markers after the first)
+     - -41.3
+     - -219.6
+     - -1.9
+     - 0
+     - 11219
+     - 6159.0
+   * - :doc:`012-engine-fourth-route-stopped`, next tree stage, first trial
+     - kpc_engine
+     - 07_global
+     - -57.3
+     - -2708.5
+     - -3.5
+     - 0
+     - -
+     - 5872.2
+   * - :doc:`012-engine-fourth-route-stopped`, next tree stage, second trial
+     - kpc_engine
+     - 06_cts
+     - -3.4
+     - -3.4
+     - -4.3
+     - -
+     - -
+     - -
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

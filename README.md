@@ -6,102 +6,132 @@ against 15 kernel points by their exact squared distance and a 64-entry falloff
 table, aggregates 64 INT8 channels, requantizes them, multiplies them by a
 per-layer weight set and returns 32 INT32 channels, one point every 256 cycles.
 The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
-(8 input channels and 16 matrix lanes each) and 17 SRAM macros. The tile is
-signed off (SIGNOFF PASS); the engine as a whole is not. The top's third
-route (runs/011-engine-third-route.rst) reaches GDS with no router markers,
-and in its whole sign-off run the proofs against synthesis and the RTL,
-every gate-level run, DRC, LVS, power and IR drop pass; it misses on setup
-(-34.2 ps at SS), hold (-17.7 ps at FF), clock slew and signal slew. A new tree stage for the next route is
-built and tried, not yet routed. Misses are listed in signoff/pending.
+(8 input channels and 16 matrix lanes each) and 17 SRAM macros.
 
-![placed top level](doc/images/kpc_engine_place.png)
+**The engine is not signed off.** The tile gives SIGNOFF PASS. The top's
+latest whole sign-off run (its third route) gives SIGNOFF FAIL on slack, clock
+slew and port skew, and signal slew; each miss is listed below with its figure
+and cause.
 
-The picture shows the top after placement on the routed tile's views (`make kpc_engine-place`): tiles in
-two rows of four, the SRAM macros upright in the spine, the register port
-(orange) and correlation unit (green) in the centre and the result buffer (red)
-at the east end. `doc/images/kpc_tile_place.png` shows the placed tile.
-`doc/images/kpc_engine_final.png` shows the routed top of the third route,
-drawn from its final GDS by `make pictures`.
+![routed top level](doc/images/kpc_engine_final.png)
+
+The routed top of the third route (runs/011-engine-third-route.rst), drawn by
+`make pictures`: tiles light blue in two rows of four, SRAM macros orange and
+upright in the spine, registers dark blue, clock cells red, hold buffers
+green, other cells grey, and the M8 and M9 supply straps as thin purple lines.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clock | 937.5 ps at SS, 5% OCV, 28 ps setup uncertainty | tile routed and extracted: setup +10.5 ps at SS, hold +6.8 ps at FF; top final stage: setup -34.2 ps at SS, hold -17.7 ps at FF (open) | tile: runs/005-tile-growth-allowance.rst; top: runs/011-engine-third-route.rst |
-| throughput | one point in 256 cycles | 256 cycles per point, 16 lanes | bench run `test=workload` |
-| lanes | 12 to 16 | 16 | first tile synthesis |
-| tile size | about 27,000 cells | 26,093 synthesized, 28,649 placed | `make kpc_tile-synth`, `make kpc_tile-final` |
-| top's own logic | about 17,000 cells | 22,996 synthesized, 39,517 routed (5,087 hold buffers from the tree stage) | `make kpc_engine-synth`, runs/011-engine-third-route.rst |
-| whole engine | about 233,000 placed cells and 17 macros | 268,709 cells routed (8 x 28,649 + 39,517) and 17 macros | as above |
-| tile utilization | 58% | 54.8% placed, 58.5% routed | flow/check_floorplan.py, `make check-util LEVEL=kpc_tile` |
-| top utilization | 52% with macros and tile footprints | 53.5% routed, core 527.9 x 263.8 um | `make check-util LEVEL=kpc_engine` (runs 011) |
-| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.26%, fed at the top's 110 VDD and 121 VSS vias; top 2.198% VDD, 1.841% VSS on the third route, fed under 15 um bump pads | tile sign-off run; top: whole sign-off run (runs/011-engine-third-route.rst) |
-| Vt mix after route | SLVT at most 25%, RVT at least 35% | tile 96.2% RVT, 2.4% SLVT; top 92.3% RVT, 3.0% SLVT | tile sign-off run, `make check-vt` (runs 011) |
-| TT leakage | before and after recovery | tile 16.90 uW before, 14.10 uW after | build/kpc_tile/logs/08_final.log |
-| DRC and LVS | clean | tile: 0 DRC markers beyond stock, LVS clean | tile sign-off run |
-| sign-off | SIGNOFF PASS at every level | tile PASS; top SIGNOFF FAIL on its third route, 19 checks passed, open on slack, clocks and electrical (the other failed groups fail only on pending rows that no longer fail, now removed) | runs/005-tile-growth-allowance.rst, runs/011-engine-third-route.rst |
-| own checks | scan shift, four-state reset, flat timing | tile scan 1 of 1 chain, 3,301 flip-flops; no unknown control output after reset; top scan 9 of 9 chains, 32,005 flip-flops on the third route; flat timing of the third route with its eight tiles: func SS setup -34.2 ps, func FF hold -17.7 ps (the top's own misses), shift SS and FF pass | `make check-scan`, `check-xprop`, `make -j4 check-flat` (runs 011) |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 100% of lines and branches | `signoff run --only coverage` |
+The tile's figures come from its whole sign-off run on the present limits
+(commit da6a16b, runs/012-engine-fourth-route-stopped.rst), which passed, the top's from its whole sign-off run of the third route at
+commit 7cc0275 (runs/011-engine-third-route.rst), which was judged on the limits
+before RTL freeze (IR drop 2.2% at the top). Figures that rest on the SRAM
+macros use the kit's typical-only views with a 10% derate and are estimates.
 
-Figures that rest on the SRAM macros use the kit's typical-only views with a
-10% derate and are estimates.
+| target | specification | tile | top | 
+|---|---|---|---|
+| setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps clock | +10.5 ps | -34.2 ps (open) |
+| hold at FF | 8 ps uncertainty | +6.8 ps | -17.7 ps (open) |
+| clock slew at TT | 60 ps | pass | 101.6 ps on 15 pins (open) |
+| port-register skew | 46.9 ps of the mean | pass | 52.7 ps on 16 of 477 (open) |
+| signal slew | Liberty limits | pass | 55 pins over 320 ps at SS (open) |
+| throughput | one point in 256 cycles | 256 cycles per point, 16 lanes | |
+| lanes | 12 to 16 | 16 | |
+| cells | tile about 27,000, top about 17,000 (23,000 planned at RTL freeze) | 26,093 synthesized, 28,649 routed | 22,996 at first synthesis, 23,175 in the routed netlist, 39,517 routed |
+| whole engine | about 233,000 placed cells and 17 macros | | 268,709 cells routed (8 x 28,649 + 39,517) |
+| utilization | tile 58%, top 52% | 58.5% | 53.5% |
+| die area | tile at most 6,930 um2, top at most 146,900 um2 | 6,868 um2 | 142,809 um2 |
+| static IR drop | 0.6% in the tile, 2.4% at the top | 0.26% | 2.198% VDD, 1.841% VSS (pessimistic: each memory draws its Liberty power plus the requirements' figure) |
+| Vt mix after route | SLVT at most 25%, RVT at least 35% | RVT 96.2%, SLVT 2.4% | RVT 92.3%, SLVT 3.0% |
+| DRC and LVS | clean | pass | pass |
+| own checks | scan shift, four-state reset, flat timing, utilization, Vt mix | scan 1 of 1 chain; reset check passes | scan 9 of 9 chains; flat func SS -34.2 ps, func FF -17.7 ps (open), shift passes |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | |
+| coverage | 90% of lines and branches | 100% of lines and branches | |
+
+The top's own logic came out at 22,996 cells at synthesis against the
+requirements' estimate of 17,000, with `LANES` at its maximum. The
+specification (doc/plan.rst, Cell accounting) shows by unit where the cells sit
+and how the count grows to 39,517 when routed, of which 10,666 are hold
+buffers.
+
+## Vt mix and leakage
+
+Standard cells only (taps, fill and decap left out; the 17 SRAM macros leak
+2,191.3 uW in the kit's typical view, counted apart). Before recovery is the
+routed database, after it the final one: the tile from runs 005, the top from
+runs 011, by `make vt-leakage` (doc/leakage.rst). The top's figures will be
+replaced by the next whole run's.
+
+| level | SLVT before | SLVT after | RVT after | leakage at TT before | after | setup at SS before | after | hold at FF |
+|---|---|---|---|---|---|---|---|---|
+| tile | 3.1% | 2.4% | 96.2% | 16.96 uW | 14.16 uW | +33.5 ps | +10.5 ps | +6.8 ps |
+| top | 3.8% | 3.0% | 92.3% | 38.51 uW | 29.94 uW | -34.2 ps | -34.2 ps | -17.7 ps |
+| whole engine | 3.2% | 2.5% | 95.6% | 174.2 uW | 143.3 uW | | -34.2 ps | -17.7 ps |
+
+The recovery keeps the 1,499 top cells that drive clock nets on their flavor,
+since the top's tree is LVT. It left 372 LVT and 1,176 SLVT data cells at the
+top: 490 with slack at or below its 10 ps margin, 532 whose RVT twin would break
+a path, and 526 that a further pass would still swap. The top's worst paths
+(the clock gate enables and the correlation unit) stop it there. In the tile a
+further pass would swap 457 more cells.
 
 ## Status
 
-RTL freeze is declared at commit 674e3d9 (a start is dropped while a weight
-load is in progress, review case DR-13). Later RTL changes need a reason from
-a report, a review or a failing test. Since the freeze, 9ba0dae and ab00e9c
-made the tile's two assertions wait for the first reset, because the top's
-gate simulation failed at power-up (runs/009-engine-eco-and-fixes.rst); the
-tile's netlist is unchanged. Coverage and mutants run in CI.
+RTL freeze stands at commit 674e3d9. Since then only the tile's two
+assertions changed (9ba0dae, ab00e9c), which the tile's netlist does not
+see.
 
 Closed:
 - The specification (doc/), the bit-exact model, the full RTL at mission size
-  and the self-checking testbench, whose twelve runs now chain seven new
-  tests: sweeps of each reset over every cycle of a register access, starts
-  during a weight load, back-to-back accesses and back-to-back weight loads
-  (review cases DR-12 to DR-16).
-- The tile from RTL to GDS through the project's own flow, at 58.5%
-  utilization after routing, with a whole sign-off run that gives SIGNOFF
-  PASS (runs/005-tile-growth-allowance.rst).
-- The top's clock tree (runs/004-engine-clock-tree-trials.rst): clock gates
-  copied per 16 registers, an LVT tree with the SRAMs on the builder's macro
-  tree, and a padded chain of its own to each tile, which puts every tile's
-  registers within 8 ps of the top's. Hold repair converges, and global
-  routing has no overflow.
+  and the self-checking testbench with its sustained workload.
+- The tile from RTL to GDS through the project's own flow, signed off on the
+  present limits. Rebuilt with the present scripts (fixed outline), every
+  database through its final stage and its views are byte-identical to the
+  signed-off ones (runs/012-engine-fourth-route-stopped.rst).
+- The top through routing to GDS with no router markers, and in its whole
+  sign-off run the proofs against synthesis and the RTL, every gate-level run,
+  DRC, LVS, power (186.6 mW) and IR drop (runs/011-engine-third-route.rst).
+- Hand-off views (`make views`), built and read back in fresh sessions for
+  the tile and for the third route's top, the Vt and leakage report
+  (`make vt-leakage`) and the integration notes (doc/integration.rst).
 
-Open (each with its figure in signoff/pending):
-- The top's third route (runs/011-engine-third-route.rst) was built from the
-  tree stage with every SRAM clock pin on the ungated tree. Setup misses by
-  34.2 ps at SS (the reset term into the register file's clock gate enables,
-  and a capture clock 70 ps early in the correlation unit), hold by 17.7 ps
-  at FF on three endpoints, and 15 register clock pins exceed the 60 ps slew
-  limit at TT, each far from the rest of its clock gate copy's group.
-- The tree stage now groups each clock gate's registers by spread as well as
-  count and feeds each SRAM clock pin through a buffer at its tree net
-  (dd4e696). Tried from the same placement, it gives setup +15.7 ps at SS and
-  one clock pin at 60.4 ps on placement wires; it has not been routed. The
-  repair after global routing ends about 35 ps short of its own estimate of
-  hold once its buffers are routed; a second round there would need a change
-  to the stage script that the signed-off tile shares.
-- The routed ECO stage (`make kpc_engine-eco`) is not on the signed-off path:
-  its detailed route works on the whole die and took 44 minutes a pass.
-- IR drop is judged with feed points along the M9 straps under 15 um bump
-  pads (2.198% VDD against 2.2%, 1.841% VSS on the third route). The memories
-  still draw 6.5 mW (128x64) and 4.3 mW (256x128) each in the power
-  analysis, from the kit's views, against the requirements' 0.6 and 1.2 mW.
-- Flat timing of the third route with its eight tiles finds no tile path
-  worse than the top's own run: func SS setup -34.2 ps and func FF hold
-  -17.7 ps are the top's misses; shift SS and FF pass.
+Open, each in signoff/pending with its figure:
+- Setup at SS, -34.2 ps. The reset term of the register file's clock gate
+  enables reaches every gate copy through one AO21x1 at 339 ps of slew, with
+  the gates clocked 158 ps ahead of their registers; a correlation unit
+  register is captured 70 ps ahead of its launch; the `nbr_ready` flip-flop
+  sits 233 um from its west pin (-24.4 ps).
+- Hold at FF, -17.7 ps on three scan inputs, and -2.0 ps at TT. The routed
+  ECO that repairs it (`make kpc_engine-eco`) has not yet run on a routed
+  top; its repair alone, tried on the third route, reached setup +5.1 ps and
+  hold +15.1 ps at FF with 578 cells changed, on extracted wires and with
+  the new nets not yet routed.
+- Clock slew at TT, 101.6 ps on 15 register clock pins far from the rest of
+  their clock gate copy's group, and port-register skew of 52.7 ps.
+- Signal slew, 55 pins over 320 ps at SS, most on the enable net above.
+- The fourth route, from the tree stage that splits gate copies by spread,
+  was stopped by the out-of-memory killer in its second detailed-route pass
+  and has no routed database (runs/012-engine-fourth-route-stopped.rst).
+- The scripts for the next rebuild (enable gate per gate copy, slew repair
+  after copying, gated branches and port registers balanced in the tree
+  stage, ready flip-flops at their pins, a second hold round after the
+  incremental global route, hold repaired to 12 ps after the tree, which
+  halves the hold buffers) are tried up to global routing only. No
+  registered reset copy per unit was added: the timing of the rebuild will
+  show whether the enable gates per copy suffice.
+- `make signoff` has not yet run from a clean clone. The top's detailed route
+  takes about three hours and every routed ECO another whole pass, so the
+  whole target does not yet fit in six hours.
+
+Weaknesses that stand:
 - The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
   and any value other than 16 stops elaboration.
 - Two mutants survive that no legal input can reach: a feature memory's
   inverted write clock (the data land half a cycle later, hundreds of cycles
   before any read) and a column capture flag that only a reset shorter than
   the specified minimum would expose.
-- The largest repeated code is the eight tile and column instantiations
-  written out longhand in rtl/top/kpc_engine.sv.
+- The eight tile and column instantiations are written out longhand in
+  rtl/top/kpc_engine.sv.
 
 ## Tools
 
@@ -114,16 +144,21 @@ OpenROAD flow's ASAP7 platform at `$FLOW_HOME/platforms/asap7`, used in place.
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). On a clean clone of
-commit 0eff7bf with an empty HOME it passed in 26 minutes, while other runs
-shared the machine.
+commit 394d3aa with an empty HOME it passed in 21 minutes.
 
 | command | what it does |
 |---|---|
 | `make ci` | model self-check; `signoff run --only lock,design,bench,coverage,mutants`; the tile through placement; `signoff run --early` on the placed tile and the synthesized top; the floorplan and scan check |
-| `make LEVEL-STAGE` | a level (`kpc_tile`, `kpc_engine`) up to a stage (`synth`, `floorplan`, `pins`, `pdn`, `place`, `cts`, `route`, `final`), one database a stage in build/LEVEL/ |
+| `make signoff` | both levels from RTL to GDS, the top through its routed ECO; both sign-off runs, every own check and the views; fails unless every part passes (status and times in build/status/) |
+| `make LEVEL-STAGE` | a level (`kpc_tile`, `kpc_engine`) up to a stage (`synth`, `floorplan`, `pins`, `pdn`, `place`, `cts`, `route`, `final`, and `eco` for the top), one database a stage in build/LEVEL/ |
 | `make kpc_tile-abstract` | the tile's LEF and Liberty (SS, TT, FF, one corner a session) for the top |
-| `make tile-feeds` | rewrites signoff/kpc_tile.feeds.toml, the tile's supply feed points, from the top's grid |
-| `make check-scan`, `check-xprop`, `check-flat`, `check-util`, `check-vt` | the project's own checks in scripts/ |
+| `make views` | each level's hand-off views in build/views/LEVEL/, read back in fresh sessions |
+| `make vt-leakage` | Vt mix, TT leakage and slack before and after recovery, at each level and for the whole engine |
+| `make cell-accounting` | the top's cells by unit at synthesis and by origin through the layout stages |
+| `make pin-table`, `make clock-latency` | the generated pin table and the measured insertion delays of the integration notes |
+| `make pictures` | the routed pictures in doc/images/ |
+| `make tile-feeds`, `make bump-feeds` | the supply feed points of each level's sign-off configuration |
+| `make check-scan`, `check-xprop`, `check-flat`, `check-util`, `check-vt`, `check-faults` | the project's own checks in scripts/, and each of them failing on a bad input |
 
 A stage reruns when the content of its inputs changes, not their dates.
 build/ may be a link to a cache folder.
