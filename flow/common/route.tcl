@@ -7,6 +7,16 @@ open_corners 06_cts {SS FF}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
+# A level whose repair buffers can land over a macro widens the legalizer's window.
+proc legalize {} {
+  global max_displacement
+  if {[info exists max_displacement]} {
+    detailed_placement -max_displacement $max_displacement
+  } else {
+    detailed_placement
+  }
+}
+
 # global route
 global_route -congestion_report_file $out_dir/reports/07_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -21,12 +31,7 @@ if {[info exists route_hold_margin]} {
 }
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 global_route -start_incremental
-# A level whose repair buffers can land over a macro widens the legalizer's window.
-if {[info exists max_displacement]} {
-  detailed_placement -max_displacement $max_displacement
-} else {
-  detailed_placement
-}
+legalize
 global_route -end_incremental -congestion_report_file $out_dir/reports/07_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners 07_repair
@@ -39,11 +44,7 @@ if {[info exists route_second_hold] && $route_second_hold
   && [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]] < $hold_margin} {
   global_route -start_incremental
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
-  if {[info exists max_displacement]} {
-    detailed_placement -max_displacement $max_displacement
-  } else {
-    detailed_placement
-  }
+  legalize
   global_route -end_incremental -congestion_report_file $out_dir/reports/07_congestion_hold.rpt
   estimate_parasitics -global_routing
   report_corners 07_hold
