@@ -147,11 +147,19 @@ second hold round after the incremental global route.
    * - 07_global setup at SS / hold at FF
      - -88.2 / -18.2 ps (run 012)
      - -57.3 / -3.5 ps
-     - not run
-   * - cells at global route
-     - 40,005
-     - 35,902
-     - not run
+     - -51.1 / -4.6 ps
+   * - after repair and the second hold round, setup at SS / hold at FF
+     - -41.3 / -1.9 ps (run 012, one round)
+     - -59.4 / +5.4 ps
+     - +0.7 / -1.5 ps, TNS 0
+   * - hold buffers added on global-route wires
+     - 112
+     - 1,142 and 152
+     - 1,061 and 148
+   * - cells going into detailed routing
+     - 40,247
+     - 37,237
+     - 37,299
 
 In the first trial the only setup misses were ``nbr_valid`` into the stream
 input's pin register (-23.9 ps) and into the enables of its pin gate copies:
@@ -185,7 +193,20 @@ nets), and the second round 152 more; the stage took 62 minutes in all:
    [INFO FLW-0080] 07_hold FF: WNS 106.5 ps, TNS 0.0 ps, worst hold 5.4 ps
    [INFO FLW-0081] 07_hold: 37237 standard cells (RVT 78.3%, LVT 17.7%, SLVT 4.0%), 5975.7 um2 with taps, 4.3% of the core
 
-Its only setup misses at SS are the paths from ``nbr_valid`` (the pin gate
+The second trial, with one enable gate for the port-driven pin gates, met
+setup at SS on global-route wires for the first time on the top:
+
+.. code-block:: text
+
+   [INFO FLW-0080] 07_repair SS: WNS 0.7 ps, TNS 0.0 ps, worst hold 22.8 ps
+   [INFO FLW-0080] 07_repair FF: WNS 128.4 ps, TNS 0.0 ps, worst hold -1.5 ps
+   [INFO RSZ-0032] Inserted 148 hold buffers.
+   [INFO FLW-0080] 07_hold SS: WNS 0.7 ps, TNS 0.0 ps, worst hold 22.8 ps
+   [INFO FLW-0080] 07_hold FF: WNS 128.4 ps, TNS 0.0 ps, worst hold -1.5 ps
+   [INFO FLW-0081] 07_hold: 37299 standard cells (RVT 79.0%, LVT 17.6%, SLVT 3.4%), 5976.2 um2 with taps, 4.3% of the core
+
+The clock pin slew at TT before detailed routing was not measured in either
+trial, and neither was detailed-routed. In the first trial the only setup misses at SS are the paths from ``nbr_valid`` (the pin gate
 enables, -59.4 to -48.6 ps, and the pin register, -33.5 ps), which the second
 trial addresses, and the scan input of ``u_tile1`` (-27.9 ps), which the flow
 times with ``scan_en`` free. The top goes into detailed routing with 37,237

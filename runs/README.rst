@@ -220,21 +220,21 @@ is linked from the first column.
      - 6159.0
    * - :doc:`012-engine-fourth-route-stopped`, next tree stage, first trial
      - kpc_engine
-     - 07_global
-     - -57.3
-     - -2708.5
-     - -3.5
+     - 07_global, after both hold rounds
+     - -59.4
+     - -501.3
+     - 5.4
      - 0
      - -
-     - 5872.2
+     - 5975.7
    * - :doc:`012-engine-fourth-route-stopped`, next tree stage, second trial
      - kpc_engine
-     - 06_cts
-     - -3.4
-     - -3.4
-     - -4.3
+     - 07_global, after both hold rounds
+     - 0.7
+     - 0
+     - -1.5
+     - 0
      - -
-     - -
-     - -
+     - 5976.2
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

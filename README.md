@@ -116,7 +116,8 @@ Open, each in signoff/pending with its figure:
   after copying, gated branches and port registers balanced in the tree
   stage, ready flip-flops at their pins, a second hold round after the
   incremental global route, hold repaired to 12 ps after the tree, which
-  halves the hold buffers) are tried up to global routing only. No
+  halves the hold buffers) are tried up to global routing only, where setup
+  met at SS (+0.7 ps) and hold read -1.5 ps at FF with 37,299 cells. No
   registered reset copy per unit was added: the timing of the rebuild will
   show whether the enable gates per copy suffice.
 - `make signoff` has not yet run from a clean clone. The top's detailed route
