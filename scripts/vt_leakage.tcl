@@ -208,26 +208,14 @@ if {$corner eq "SS"} {
     set slack [setup_slack]
     while {$slack < $limit} {
       set restored 0
-      foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-          -slack_max $limit] {
-        foreach pin [[$path_end path] pins] {
-          set insts [list [$pin instance]]
-          if {[$pin is_driver] && [$pin net] ne "NULL"} {
-            foreach load [get_pins -quiet -of_objects [$pin net] -filter "direction==input"] {
-              lappend insts [$load instance]
-            }
-          }
-          foreach inst $insts {
-            set inst [sta::sta_to_db_inst $inst]
-            if {$inst eq "NULL" || ![dict exists $swapped [$inst getName]]} continue
-            set name [$inst getName]
-            lassign [dict get $swapped $name] inst master vt
-            $inst swapMaster $master
-            dict unset swapped $name
-            count_reason restored $vt
-            incr restored
-          }
-        }
+      foreach inst [cells_on_paths $limit] {
+        if {![dict exists $swapped [$inst getName]]} continue
+        set name [$inst getName]
+        lassign [dict get $swapped $name] inst master vt
+        $inst swapMaster $master
+        dict unset swapped $name
+        count_reason restored $vt
+        incr restored
       }
       if {!$restored} break
       set slack [setup_slack]

@@ -11,25 +11,12 @@ proc restore_paths {limit} {
   set slack [setup_slack]
   while {$slack < $limit} {
     set restored 0
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $limit] {
-      foreach pin [[$path path] pins] {
-        set insts [list [$pin instance]]
-        if {[$pin is_driver] && [$pin net] ne "NULL"} {
-          foreach load [get_pins -quiet -of_objects [$pin net] -filter "direction==input"] {
-            lappend insts [$load instance]
-          }
-        }
-        foreach inst $insts {
-          set inst [sta::sta_to_db_inst $inst]
-          if {$inst eq "NULL"} continue
-          set name [$inst getName]
-          if {[dict exists $swapped $name]} {
-            $inst swapMaster [dict get $swapped $name]
-            dict unset swapped $name
-            incr restored
-          }
-        }
+    foreach inst [cells_on_paths $limit] {
+      set name [$inst getName]
+      if {[dict exists $swapped $name]} {
+        $inst swapMaster [dict get $swapped $name]
+        dict unset swapped $name
+        incr restored
       }
     }
     if {!$restored} break
