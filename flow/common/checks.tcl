@@ -111,7 +111,8 @@ proc check_legal_placement {} {
 # detailed route, with every net routed and the router's markers counted into the log
 proc check_detailed_route {name} {
   global out_dir
-  detailed_route -output_drc $out_dir/reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+  # Each pass writes its markers too, so that the layout shows where the router spends its passes.
+  detailed_route -output_drc $out_dir/reports/${name}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
   if {![design_is_routed -verbose]} {
     utl::error FLW 90 "nets are left unrouted"
   }
