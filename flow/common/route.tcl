@@ -77,6 +77,12 @@ if {!$resume} {
   write_db $out_dir/07_global.odb
 }
 
+# A trial may stop here with ROUTE_TO=07_global, to judge a change on global-route wires.
+if {[info exists ::env(ROUTE_TO)] && $::env(ROUTE_TO) eq "07_global"} {
+  utl::info FLW 145 "route stops after the global route, as ROUTE_TO asks"
+  exit
+}
+
 # detailed route
 # A level may route on more threads than its other stages, as the top does, whose passes take most of a session.
 if {[info exists route_threads]} {

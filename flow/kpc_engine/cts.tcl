@@ -154,6 +154,46 @@ foreach net [$block getNets] {
   incr trunk_buffers
 }
 utl::info FLW 122 "$trunk_buffers leaf buffers for sinks on trunk nets"
+
+# sinks far from their leaf buffer
+# The builder's clusters can take in a sink far from the rest of its leaf net, such as a port register that
+# placement moved beside its pin. In the trial of the fourth tree (runs 013), the only three clock pins over 60 ps
+# at TT on global-route wires were also the only sinks more than 90 um from their net's driver (wgt_ready_reg
+# 131 um and 130.7 ps, u_regfile.held_gate.gate_cell_copy6 110 um and 76.6 ps, u_reset_sync.s1_reg 96 um and
+# 94.0 ps); the next ones, 44 to 58 um away, had 43 to 49 ps. Each sink further than leaf_reach from its driver gets
+# a leaf buffer of its own beside it.
+set leaf_reach [expr {70.0 * $units}]
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|HB)} [$master getName]] || [string match clkload* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+      lappend far_sinks [list $iterm $net]
+    }
+  }
+}
+set far_buffers 0
+foreach entry $far_sinks {
+  lassign $entry sink net
+  lassign [iterm_point $sink] x y
+  set leaf [add_buffer BUFx4_ASAP7_75t_L "far_leaf_$far_buffers" $net $x $y]
+  utl::info FLW 143 "[[$sink getInst] getName]/[[$sink getMTerm] getName] far from the driver of [$net getName]:\
+    moved to [$leaf getName]"
+  $sink disconnect
+  $sink connect [[$leaf findITerm Y] getNet]
+  incr far_buffers
+}
+utl::info FLW 144 "$far_buffers leaf buffers for sinks far from their leaf net's driver"
 detailed_placement -max_displacement $max_displacement
 
 set ::clock_tree_built 1
