@@ -2,7 +2,7 @@
 # Sign-off holds the clock pin of every register, clock gate and macro to 60 ps at TT; the tree's own buffers are not
 # judged. A database with routing is read with its SPEF (STAGE.spef beside it), one before detailed routing with
 # its global-route wires. Prints the worst pins and the count over the limit, and fails when no clock pin is found.
-# Run: LEVEL=... OUT_DIR=build/LEVEL FLOW_CONFIG=flow/LEVEL/config.tcl SDC_FILES=... STAGE=07_global
+# Run: make clock-pin-slew LEVEL=... STAGE=..., or LEVEL=... OUT_DIR=... FLOW_CONFIG=... SDC_FILES=... STAGE=...
 #      openroad -exit scripts/clock_pin_slew.tcl
 source flow/common/session.tcl
 set stage $::env(STAGE)

@@ -24,3 +24,15 @@ clock-latency:
 	    $(DOCS_OPENROAD) scripts/clock_latency.tcl > $$log 2>&1 || { tail -n 3 $$log; exit 1; }; \
 	  grep '^clock latency' $$log; \
 	done
+
+# clock pin slew at TT of a level's stage, with its SPEF where the stage has one and its global-route wires if not
+# STAGE=07_global judges a tree before detailed routing.
+STAGE ?= $(FINAL_STAGE_$(LEVEL))
+
+.PHONY: clock-pin-slew
+clock-pin-slew:
+	@mkdir -p $(DOCS_DIR)
+	LEVEL=$(LEVEL) OUT_DIR=build/$(LEVEL) FLOW_CONFIG=flow/$(LEVEL)/config.tcl SDC_FILES="$($(LEVEL)_sdc)" STAGE=$(STAGE) \
+	  $(DOCS_OPENROAD) scripts/clock_pin_slew.tcl > $(DOCS_DIR)/clock_pin_slew_$(LEVEL)_$(STAGE).log 2>&1 \
+	  || { tail -n 3 $(DOCS_DIR)/clock_pin_slew_$(LEVEL)_$(STAGE).log; exit 1; }
+	@grep -A0 '^  \|FLW-0141' $(DOCS_DIR)/clock_pin_slew_$(LEVEL)_$(STAGE).log

@@ -160,6 +160,7 @@ commit 394d3aa with an empty HOME it passed in 21 minutes.
 | `make vt-leakage` | Vt mix, TT leakage and slack before and after recovery, at each level and for the whole engine |
 | `make cell-accounting` | the top's cells by unit at synthesis and by origin through the layout stages |
 | `make pin-table`, `make clock-latency` | the generated pin table and the measured insertion delays of the integration notes |
+| `make clock-pin-slew LEVEL=... STAGE=...` | register, clock gate and macro clock pin slew at TT of a stage (extracted wires where the stage has a SPEF, global-route wires at 07_global) |
 | `make pictures` | the routed pictures in doc/images/ |
 | `make tile-feeds`, `make bump-feeds` | the supply feed points of each level's sign-off configuration |
 | `make check-scan`, `check-xprop`, `check-flat`, `check-util`, `check-vt`, `check-faults` | the project's own checks in scripts/, and each of them failing on a bad input |
