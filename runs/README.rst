@@ -236,5 +236,32 @@ is linked from the first column.
      - 0
      - -
      - 5976.2
+   * - :doc:`013-engine-fourth-tree-routed`, tile route with the lower layers reserved (trial)
+     - kpc_tile
+     - 07_route
+     - 38.6
+     - 0
+     - 7.2
+     - 0
+     - 0
+     - 3798.6
+   * - :doc:`013-engine-fourth-tree-routed`, fourth tree detailed-routed from its global route
+     - kpc_engine
+     - 07_route, fifth detailed-route pass still running (54 markers after the fourth)
+     - 0.7
+     - 0
+     - -1.5
+     - 0
+     - 54
+     - 5976.2
+   * - :doc:`013-engine-fourth-tree-routed`, fifth tree (leaf buffers for far sinks, trial)
+     - kpc_engine
+     - 07_global, after both hold rounds
+     - -3.8
+     - -8.0
+     - -3.7
+     - 0
+     - -
+     - 5981.7
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

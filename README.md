@@ -111,18 +111,30 @@ Open, each in signoff/pending with its figure:
 - Signal slew, 55 pins over 320 ps at SS, most on the enable net above.
 - The fourth route, from the tree stage that splits gate copies by spread,
   was stopped by the out-of-memory killer in its second detailed-route pass
-  and has no routed database (runs/012-engine-fourth-route-stopped.rst).
-- The scripts for the next rebuild (enable gate per gate copy, slew repair
-  after copying, gated branches and port registers balanced in the tree
-  stage, ready flip-flops at their pins, a second hold round after the
-  incremental global route, hold repaired to 12 ps after the tree, which
-  halves the hold buffers) are tried up to global routing only, where setup
-  met at SS (+0.7 ps) and hold read -1.5 ps at FF with 37,299 cells. No
-  registered reset copy per unit was added: the timing of the rebuild will
-  show whether the enable gates per copy suffice.
-- `make signoff` has not yet run from a clean clone. The top's detailed route
-  takes about three hours and every routed ECO another whole pass, so the
-  whole target does not yet fit in six hours.
+  (runs/012-engine-fourth-route-stopped.rst). The fourth tree of the next
+  rebuild's scripts (enable gate per gate copy, slew repair after copying,
+  gated branches and port registers balanced, ready flip-flops at their pins,
+  hold to 12 ps after the tree and a second hold round after the incremental
+  global route) was detailed-routed from its global route in runs 013: 11,460,
+  1,906, 1,387 and 54 markers after its first four passes (3 h 32 min), with
+  the fifth pass still running on one region when this status was written, so
+  there is no final database or sign-off run of it yet. Halving the hold
+  buffers did not reduce the router's markers.
+- Three clock pins of that tree were over 60 ps at TT on global-route wires,
+  each the only sink of its leaf net more than 90 um from the driver. The tree
+  stage now gives such sinks a leaf buffer; its trial (fifth tree) had every
+  clock pin under 60 ps at TT before detailed routing (worst 52.5 ps), setup
+  -3.8 ps at SS and hold -3.7 ps at FF on global-route wires
+  (runs/013-engine-fourth-tree-routed.rst). No registered reset copy per unit
+  was added: the timing of the rebuild will show whether the enable gates per
+  copy suffice.
+- `make signoff` has not yet run from a clean clone, and does not fit in six
+  hours: the top's detailed route takes three to four hours, and every routed
+  ECO another whole route. A pass costs the same whatever its markers, since
+  the router works every region of the 142,800 um2 die in every pass (the
+  top's standard cells fill 4.3% of its core); reserving the lower layers
+  cut the tile's first-pass markers by a quarter but its router time by only
+  6% (runs 013).
 
 Weaknesses that stand:
 - The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
