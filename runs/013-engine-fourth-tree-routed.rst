@@ -42,13 +42,21 @@ with runs 011.
      - 5, 24 min
      -
    * - 4
-     - running on one thread when this record was written (34 markers at 50%, 11 min in)
+     - 0, 61 min, 1.2 h
      - 0
      -
 
-Peak memory was 28.9 GB. In the fifth pass the router was down to one
-thread for most of the time, on a region whose last markers it could not
-clear.
+Detailed routing took 5 h 13 min (42.7 CPU hours, 28.9 GB peak), the route
+stage 5 h 18 min. In the fifth pass the router worked on one thread for most
+of its hour, on a region whose last markers it took long to clear. Wire:
+533,298 um, 381,115 vias.
+
+The stage ended with a Tcl error after its last command (``invalid command name
+"hreads]}"``): route.tcl was edited while the run went on, and OpenROAD reads
+its script in blocks, so after the last command of the original it read a
+fragment of the new file. Every command of the stage had run, and its database,
+netlist and SPEF were written before. Trials now run from a snapshot of the
+repository.
 
 The markers of the first pass were as many as in runs 012 (11,219), although
 the tree stage now leaves 4,945 hold buffers instead of 9,909 and the stage
@@ -176,21 +184,49 @@ four threads. With it, every register, clock gate and macro clock pin is under
 stage of the fourth tree, routed here, does not have it, so this run's final
 database keeps those three pins for the ECO.
 
+Final stage
+-----------
+
+The final stage ran from a snapshot of 4e3871e (460 s):
+
+.. code-block:: text
+
+   [INFO FLW-0080] 07_route_extracted SS: WNS -3.3 ps, TNS -4.1 ps, worst hold 7.9 ps
+   [INFO FLW-0080] 07_route_extracted TT: WNS 84.9 ps, TNS 0.0 ps, worst hold 10.1 ps
+   [INFO FLW-0080] 07_route_extracted FF: WNS 125.8 ps, TNS 0.0 ps, worst hold 1.5 ps
+   [INFO FLW-0083] Vt recovery: 3706 of 5196 LVT and SLVT cells with slack swapped to RVT, setup slack -3.3 ps
+   [INFO FLW-0080] 08_final SS: WNS -3.3 ps, TNS -13.8 ps, worst hold 7.9 ps
+   [INFO FLW-0080] 08_final TT: WNS 84.9 ps, TNS 0.0 ps, worst hold 10.2 ps
+   [INFO FLW-0080] 08_final FF: WNS 125.8 ps, TNS 0.0 ps, worst hold 2.2 ps
+   [INFO FLW-0081] 08_final: 37299 standard cells (RVT 88.9%, LVT 8.2%, SLVT 2.9%), 5976.2 um2 with taps, 4.3% of the core
+
+Against the third route (runs 011: -34.2 ps at SS, -17.7 ps hold at FF) the
+flow's own figures moved to -3.3 ps and +2.2 ps. The two setup misses are the
+enables of ``u_regfile.table_row[0]`` and ``[1]`` word gates' seventh copy
+(-3.3 and -0.8 ps). On extracted wires 133 pins are over the slew limit at
+some corner, the worst 430.6 ps at SS on the A1 inputs of the enable gates of
+``u_regfile.table_row[14].word_gate``, which one net feeds for all eight
+copies; the tree stage repaired slew on estimated wires only. Those, the three
+far clock pins and hold are left to the ECO stage, whose repair runs on this
+database.
+
 Not run
 -------
 
-The end of the fifth detailed-route pass, the final stage, the ECO and the
-sign-off run of this tree; the misses of runs 011 stand in signoff/pending.
-The route goes on in its work folder; if it ends, its database is the input of
-the final stage and of the ECO, which now starts again from its repaired
-database with ``ECO_FROM=09_eco_global`` when it is stopped in its detailed
-route.
+The ECO and a whole sign-off run of this tree. The ECO stage was started on
+the final database from the same snapshot when this record was written; its
+repair part writes 09_eco_global.odb, from which the ECO starts again with
+``ECO_FROM=09_eco_global`` and routes the nets it left without wires. The
+misses of runs 011 stand in signoff/pending until a whole run of this tree
+replaces them.
 
 Next
 ----
 
+- Finish the ECO of this tree and run the top's whole sign-off on it.
 - Route the fifth tree (far sinks buffered; every clock pin under 60 ps at TT
-  before detailed routing), so that the ECO has only hold and slew left, and
+  before detailed routing), with slew repaired on global-route wires as well,
+  so that the ECO has only hold left, and
   read each pass's markers with scripts/drc_map.py to find the regions that
   hold the router's late passes.
 - Since a detailed route costs three to four hours whatever its markers, the

@@ -115,11 +115,13 @@ Open, each in signoff/pending with its figure:
   rebuild's scripts (enable gate per gate copy, slew repair after copying,
   gated branches and port registers balanced, ready flip-flops at their pins,
   hold to 12 ps after the tree and a second hold round after the incremental
-  global route) was detailed-routed from its global route in runs 013: 11,460,
-  1,906, 1,387 and 54 markers after its first four passes (3 h 32 min), with
-  the fifth pass still running on one region when this status was written, so
-  there is no final database or sign-off run of it yet. Halving the hold
-  buffers did not reduce the router's markers.
+  global route) was detailed-routed from its global route in runs 013 to 0
+  markers in 5 h 13 min (11,460, 1,906, 1,387, 54 and 0 after each pass;
+  halving the hold buffers did not reduce them). Its final stage reads, in the
+  flow's own report, setup -3.3 ps at SS (TNS -13.8 ps, two register file
+  gate enables) and hold +2.2 ps at FF, against -34.2 and -17.7 ps in the
+  third route, with 133 pins over their slew limit on extracted wires and the
+  three far clock pins below. Its ECO and sign-off run have not yet run.
 - Three clock pins of that tree were over 60 ps at TT on global-route wires,
   each the only sink of its leaf net more than 90 um from the driver. The tree
   stage now gives such sinks a leaf buffer; its trial (fifth tree) had every
