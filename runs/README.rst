@@ -247,12 +247,12 @@ is linked from the first column.
      - 3798.6
    * - :doc:`013-engine-fourth-tree-routed`, fourth tree detailed-routed from its global route
      - kpc_engine
-     - 07_route, fifth detailed-route pass still running (54 markers after the fourth)
-     - 0.7
+     - 08_final (flow's report), ECO not yet run
+     - -3.3
+     - -13.8
+     - 2.2
      - 0
-     - -1.5
      - 0
-     - 54
      - 5976.2
    * - :doc:`013-engine-fourth-tree-routed`, fifth tree (leaf buffers for far sinks, trial)
      - kpc_engine
