@@ -159,7 +159,7 @@ OpenROAD flow's ASAP7 platform at `$FLOW_HOME/platforms/asap7`, used in place.
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). On a clean clone of
-commit 394d3aa with an empty HOME it passed in 21 minutes.
+commit 4e3871e with an empty HOME it passed in 23 minutes (1,351 s).
 
 | command | what it does |
 |---|---|
