@@ -210,6 +210,29 @@ copies; the tree stage repaired slew on estimated wires only. Those, the three
 far clock pins and hold are left to the ECO stage, whose repair runs on this
 database.
 
+ECO repair
+----------
+
+The ECO stage's repair on this final database, on its extracted wires (from
+the same snapshot), before its detailed route:
+
+.. code-block:: text
+
+   [INFO FLW-0130] u_reset_sync.s1_reg/CLK: 83.7 ps at TT on clknet_4_7__leaf_clk_regs, driven by clkbuf_4_7__f_clk_regs (BUFx12_ASAP7_75t_L)
+   [INFO FLW-0130] wgt_ready_reg/CLK: 67.3 ps at TT on clknet_4_14__leaf_clk_regs, driven by clkbuf_4_14__f_clk_regs (BUFx12_ASAP7_75t_L)
+   [INFO FLW-0132] 1 clock pins of clknet_4_7__leaf_clk_regs moved to eco_clock_buffer_0 (BUFx12f_ASAP7_75t_L)
+   [INFO FLW-0132] 1 clock pins of clknet_4_14__leaf_clk_regs moved to eco_clock_buffer_1 (BUFx12f_ASAP7_75t_L)
+   [INFO RSZ-0038] Inserted 36 buffers in 36 nets.
+   [INFO RSZ-0032] Inserted 23 hold buffers.
+   [INFO FLW-0080] 09_eco_repair SS: WNS 5.4 ps, TNS 0.0 ps, worst hold 7.9 ps
+   [INFO FLW-0080] 09_eco_repair TT: WNS 98.7 ps, TNS 0.0 ps, worst hold 10.2 ps
+   [INFO FLW-0080] 09_eco_repair FF: WNS 134.7 ps, TNS 0.0 ps, worst hold 5.1 ps
+   [INFO FLW-0096] ECO: 71 cells new, moved or resized, 36 swapped to a Vt twin in place, 133 nets to route again
+
+The new nets are timed on estimated wires here. The repaired database
+(09_eco_global.odb) is kept; the ECO's detailed route was in its first pass
+when this record was written.
+
 Not run
 -------
 
