@@ -210,6 +210,34 @@ copies; the tree stage repaired slew on estimated wires only. Those, the three
 far clock pins and hold are left to the ECO stage, whose repair runs on this
 database.
 
+Sign-off's timing groups on the final database
+-----------------------------------------------
+
+The final database is not the top's signed-off stage (09_eco is), so it was
+judged only by ``signoff run --only slack,clocks,electrical`` (33 min on six
+cores), from a scratch checkout of 4e3871e whose ``files`` entries pointed at
+it:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1435 s
+           fail slew/func/SS: 185 pins over; worst u_regfile.table_row[14].word_gate.gate_cell_enable6/A1 0.4309 ns (at most 0.32)
+           fail slew/func/TT: 33 pins over; worst _36401_/C 0.3373 ns (at most 0.32)
+           fail slew/func/FF: 49 pins over; worst u_regfile.kernel_point[12].xy_gate.gate_cell_enable1/B 0.3477 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed, 1436 s
+           fail setup/func/SS: -0.010863 ns (at least 0), wgt_valid to u_regfile.write_dropped_reg/D; 10 of 15606 endpoints miss, by 0.029 ns in all
+   OPEN  clocks       14 of 16 items passed, 1994 s
+           fail slew/func/TT: 83.721 ps (at most 60), u_reset_sync.s1_reg/CLK; 2 of 5597 pins over
+   figures: period_ns=0.9375 setup_slack_ns=-0.010863 hold_slack_ns=0.002221
+
+Against the third route's whole run: hold at FF passes (+2.2 ps, was -17.7),
+port-register skew passes at every corner (was 52.7 ps against 46.9), clock
+slew at TT fails on 2 pins (was 15), the two far sinks that the ECO splits;
+setup at SS misses by 10.9 ps on 10 endpoints (was -34.2 ps on 54), on the
+``wgt_valid`` input into the register file; and signal slew is worse (185
+pins at SS, was 55), mostly on the shared inputs of the copied enable gates.
+The shift mode gives the same slew figures.
+
 ECO repair
 ----------
 

@@ -120,8 +120,12 @@ Open, each in signoff/pending with its figure:
   halving the hold buffers did not reduce them). Its final stage reads, in the
   flow's own report, setup -3.3 ps at SS (TNS -13.8 ps, two register file
   gate enables) and hold +2.2 ps at FF, against -34.2 and -17.7 ps in the
-  third route, with 133 pins over their slew limit on extracted wires and the
-  three far clock pins below. Its ECO and sign-off run have not yet run.
+  third route. Sign-off's timing groups on that database (not the signed-off
+  stage) pass hold (+2.2 ps) and port-register skew, and fail setup at SS by
+  10.9 ps on 10 endpoints (`wgt_valid` into the register file), clock slew at
+  TT on 2 far pins and signal slew on 185 pins at SS. The ECO's repair on it
+  reached setup +5.4 ps and hold +5.1 ps in the flow's report; its detailed
+  route and the whole sign-off run have not yet run.
 - Three clock pins of that tree were over 60 ps at TT on global-route wires,
   each the only sink of its leaf net more than 90 um from the driver. The tree
   stage now gives such sinks a leaf buffer; its trial (fifth tree) had every
