@@ -120,9 +120,19 @@ fell by 6%. The setting (route_layer_adjustment) is available to a level and
 left unset in both.
 
 From this run on, the route writes each pass's markers beside
-reports/07_route_drc.rpt, and scripts/drc_map.py places them against the
+reports/07_route_drc.rpt (07_route_drc.rpt-N.rpt), and scripts/drc_map.py places them against the
 floorplan (macro edges, standard-cell area, densest 20 um squares). This run
 was started before that change, so its passes are counted by layer only.
+
+The tile was rebuilt from RTL to its views by ``make kpc_tile-abstract`` in a
+clean clone of 4e3871e (58 min), with the per-pass reports: placement and tree
+databases, final DEF, netlist, LEF and the three Liberty views are identical
+to the signed-off ones; the routed and final databases differ only by the
+router's marker reports of each pass, which the database now keeps (1,089, 921,
+50 and 0 markers after passes 1 to 4). scripts/drc_map.py read the first of
+them: all 1,089 markers in the standard-cell area, 534 of them M2 end-of-line
+keep-out, densest along the tile's south edge (x 0 to 60 um, y 0 to 40 um,
+148 to 189 markers a 20 um square).
 
 Clock pins before detailed routing
 ----------------------------------

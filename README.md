@@ -172,7 +172,7 @@ commit 4e3871e with an empty HOME it passed in 23 minutes (1,351 s).
 | `make LEVEL-STAGE` | a level (`kpc_tile`, `kpc_engine`) up to a stage (`synth`, `floorplan`, `pins`, `pdn`, `place`, `cts`, `route`, `final`, and `eco` for the top), one database a stage in build/LEVEL/ |
 | `ROUTE_FROM=07_global make LEVEL-route` | a stopped route stage started again from its repaired global route (build/LEVEL/07_global.odb), detailed route only |
 | `ECO_FROM=09_eco_global make kpc_engine-eco` | a stopped ECO started again from its repaired database (build/kpc_engine/09_eco_global.odb): the nets without wires are routed |
-| `openroad -python -no_splash -exit scripts/drc_map.py DB REPORT...` | where a detailed-route pass left its markers (macro edges, standard-cell area, densest squares); the route writes one report a pass beside reports/07_route_drc.rpt |
+| `openroad -python -no_splash -exit scripts/drc_map.py DB REPORT...` | where a detailed-route pass left its markers (macro edges, standard-cell area, densest squares); the route writes one report a pass, reports/07_route_drc.rpt-N.rpt |
 | `make kpc_tile-abstract` | the tile's LEF and Liberty (SS, TT, FF, one corner a session) for the top |
 | `make views` | each level's hand-off views in build/views/LEVEL/, read back in fresh sessions |
 | `make vt-leakage` | Vt mix, TT leakage and slack before and after recovery, at each level and for the whole engine |
