@@ -132,7 +132,7 @@ router's marker reports of each pass, which the database now keeps (1,089, 921,
 50 and 0 markers after passes 1 to 4). scripts/drc_map.py read the first of
 them: all 1,089 markers in the standard-cell area, 534 of them M2 end-of-line
 keep-out, densest along the tile's south edge (x 0 to 60 um, y 0 to 40 um,
-148 to 189 markers a 20 um square).
+103 to 189 markers in each of the five densest 20 um squares).
 
 Clock pins before detailed routing
 ----------------------------------
