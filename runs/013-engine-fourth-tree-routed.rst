@@ -268,16 +268,16 @@ the same snapshot), before its detailed route:
    [INFO FLW-0096] ECO: 71 cells new, moved or resized, 36 swapped to a Vt twin in place, 133 nets to route again
 
 The new nets are timed on estimated wires here. The repaired database
-(09_eco_global.odb) is kept; the ECO's detailed route was in its first pass
-when this record was written.
+(09_eco_global.odb) is kept. The ECO's detailed route reworked the whole die
+as before: it was stopped in its first pass, at 40% with 2,093 markers after
+21 minutes, so that this session lands between runs.
 
 Not run
 -------
 
-The ECO and a whole sign-off run of this tree. The ECO stage was started on
-the final database from the same snapshot when this record was written; its
-repair part writes 09_eco_global.odb, from which the ECO starts again with
-``ECO_FROM=09_eco_global`` and routes the nets it left without wires. The
+The ECO's detailed route and a whole sign-off run of this tree. The ECO starts
+again from its repaired database with ``ECO_FROM=09_eco_global`` and routes the
+nets it left without wires. The
 misses of runs 011 stand in signoff/pending until a whole run of this tree
 replaces them.
 
