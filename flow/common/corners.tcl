@@ -19,21 +19,31 @@ proc read_corner_libraries {corners} {
   }
 }
 
-proc open_corners {name corners} {
-  global out_dir
-  read_corner_libraries $corners
-  read_db $out_dir/$name.odb
-  read_constraints
-  set_wire_parasitics
-  apply_dont_use
-}
-
 # parasitics of the routed layout, written by the route stage after its database
 proc read_routed_parasitics {name corners} {
   global out_dir
   foreach corner $corners {
     read_spef -corner $corner $out_dir/$name.spef
   }
+}
+
+# wires: none, placement (estimated) or routed (the stage's SPEF)
+# The port budgets count from the register nearest the mean clock arrival, chosen when the constraints are read, so
+# the wires come first. Read without them, the routed top's weight port counted from a register 10 ps earlier than
+# sign-off's and its input paths looked 10 ps better.
+proc open_corners {name corners {wires none}} {
+  global out_dir
+  read_corner_libraries $corners
+  read_db $out_dir/$name.odb
+  set_wire_parasitics
+  switch $wires {
+    none {}
+    placement { estimate_parasitics -placement }
+    routed { read_routed_parasitics $name $corners }
+    default { error "open_corners: wires must be none, placement or routed, not $wires" }
+  }
+  read_constraints
+  apply_dont_use
 }
 
 # standard cells by threshold flavor, with taps, fill and decap left out

@@ -30,8 +30,8 @@ detailed_placement
 # The port delays count from the registers' mean clock arrival, which exists only once the tree is built, so the
 # constraints are read again with propagated clocks.
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+read_constraints
 report_corners 06_cts_tree
 
 # setup and hold repair at both corners

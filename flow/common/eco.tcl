@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 set resume [expr {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) eq "09_eco_global"}]
 if {$resume} {
   utl::info FLW 138 "ECO starts from $out_dir/09_eco_global.odb"
-  open_corners 09_eco_global {SS TT FF}
+  open_corners 09_eco_global {SS TT FF} placement
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   set block [ord::get_db_block]
   set touched {}
@@ -19,8 +19,7 @@ if {$resume} {
   }
   utl::info FLW 139 "ECO: [dict size $touched] nets without wires to route"
 } else {
-  open_corners 08_final {SS TT FF}
-  read_routed_parasitics 08_final {SS TT FF}
+  open_corners 08_final {SS TT FF} routed
   report_corners 09_eco_before
 
   set block [ord::get_db_block]

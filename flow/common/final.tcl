@@ -2,8 +2,7 @@ source flow/common/session.tcl
 source flow/common/corners.tcl
 set_thread_count $stage_threads
 set ::clock_tree_built 1
-open_corners 07_route {SS TT FF}
-read_routed_parasitics 07_route {SS TT FF}
+open_corners 07_route {SS TT FF} routed
 
 # leakage and Vt mix before and after recovery
 report_corners 07_route_extracted

@@ -7,9 +7,9 @@ set ::clock_tree_built 1
 set resume [expr {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) eq "07_global"}]
 if {$resume} {
   utl::info FLW 137 "route starts from $out_dir/07_global.odb"
-  open_corners 07_global {SS FF}
+  open_corners 07_global {SS FF} placement
 } else {
-  open_corners 06_cts {SS FF}
+  open_corners 06_cts {SS FF} placement
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -36,11 +36,15 @@ if {$view eq "layout"} {
 
 } else {
   # mode constraints
-  # The corners and the order of reads are those of the final stage, because the port budgets pick their reference
-  # clock pin from the timing at read time.
+  # The corners and the extracted wires are read before the constraints, as in the final stage, because the port
+  # budgets pick their reference clock pin from the timing at read time.
   set ::clock_tree_built 1
   read_corner_libraries {SS TT FF}
   read_db $source.odb
+  set_wire_parasitics
+  foreach corner {SS TT FF} {
+    read_spef -corner $corner $source.spef
+  }
   read_constraints
   write_sdc -no_timestamp $out_dir/$design_name.$view.sdc
 }

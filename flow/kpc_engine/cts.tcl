@@ -197,8 +197,8 @@ utl::info FLW 144 "$far_buffers leaf buffers for sinks far from their leaf net's
 detailed_placement -max_displacement $max_displacement
 
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+read_constraints
 
 
 set registers [report_register_arrivals "register tree"]
