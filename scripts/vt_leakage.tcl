@@ -42,7 +42,10 @@ if {[catch {
   read_db $odb
   set ::env(SDC_MODE) func
   set ::clock_tree_built 1
+  # The wires go in before the constraints, whose port budgets pick their reference register when read, and again
+  # after them for the output loads.
   utl::teeStringBegin
+  read_spef $spef
   foreach file $::env(SDC_FILES) {
     read_sdc $file
   }

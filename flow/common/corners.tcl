@@ -30,7 +30,8 @@ proc read_routed_parasitics {name corners} {
 # wires: none, placement (estimated) or routed (the stage's SPEF)
 # The port budgets count from the register nearest the mean clock arrival, chosen when the constraints are read, so
 # the wires come first. Read without them, the routed top's weight port counted from a register 10 ps earlier than
-# sign-off's and its input paths looked 10 ps better.
+# sign-off's and its input paths looked 10 ps better. A SPEF is read again after the constraints, because OpenSTA
+# times a set_load that follows the SPEF wrongly until then.
 proc open_corners {name corners {wires none}} {
   global out_dir
   read_corner_libraries $corners
@@ -43,6 +44,9 @@ proc open_corners {name corners {wires none}} {
     default { error "open_corners: wires must be none, placement or routed, not $wires" }
   }
   read_constraints
+  if {$wires eq "routed"} {
+    read_routed_parasitics $name $corners
+  }
   apply_dont_use
 }
 
