@@ -38,7 +38,9 @@ if {!$resume} {
   report_corners 07_global
 
   # repair with global-route parasitics
-  repair_design
+  # A level may repair slew to a margin here, since long nets read slower on extracted wires than on these.
+  set slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 0}]
+  repair_design -slew_margin $slew_margin
   # A level may repair hold with a wider margin here than after the tree, for what legalization and detailed routing
   # take back.
   if {[info exists route_hold_margin]} {
@@ -63,6 +65,18 @@ if {!$resume} {
     global_route -end_incremental -congestion_report_file $out_dir/reports/07_congestion_hold.rpt
     estimate_parasitics -global_routing
     report_corners 07_hold
+  }
+
+  # slew once more, after the hold buffers
+  # Hold buffers load the nets that feed them: after the fourth tree's hold rounds 45 pins on 9 nets were over their
+  # limit on these wires.
+  if {[info exists route_slew_margin]} {
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin
+    legalize
+    global_route -end_incremental -congestion_report_file $out_dir/reports/07_congestion_slew.rpt
+    estimate_parasitics -global_routing
+    report_corners 07_slew
   }
 
   # antennas

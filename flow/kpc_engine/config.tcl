@@ -79,6 +79,9 @@ set route_second_hold 1
 
 # routing and later stages
 # Signals stay on M2 to M7, under the M8 and M9 supply mesh.
+# On the fourth tree the 185 pins over their slew limit at SS on extracted wires had read 214 ps or more on
+# global-route wires, and up to 1.5 times as much once extracted, so the route stage repairs slew to 35% under the limit.
+set route_slew_margin 35
 set stage_threads 8
 # Detailed routing took 52 and 77 minutes for its first two passes on eight threads (the top's first route).
 set route_threads 14
