@@ -199,19 +199,24 @@ if {$resume} {
 
 # detailed route
 # The router reworks every net of the block, not only the touched ones, so a pass takes as long as in the first route.
-# It can stop with DRT-1231 on a pin that has lost its access point beside a moved cell, on a net that was not
-# touched. Such nets lose their wires as well, and the route runs again.
+# It can stop with DRT-1231 on a pin of a net that was not touched: in the fourth tree's ECO it stopped so in its third
+# pass, with no cell moved near the pin. Such nets lose their wires as well, and the route runs again. The pins are
+# named only in the log, so the router's output is kept for the search.
 # With no net touched, the routed wires stand and the router does not run.
 if {[info exists route_threads]} {
   set_thread_count $route_threads
 }
 for {set attempt 1} {[dict size $touched]} {incr attempt} {
-  if {![catch {check_detailed_route 09_eco} message]} break
+  utl::teeStringBegin
+  set failed [catch {check_detailed_route 09_eco} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
   if {$attempt == 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
   set cleared 0
-  foreach {match inst_name term_name} [regexp -all -inline {([^\s/{}()]+)/([^\s/{}().]+)} $message] {
+  foreach {match inst_name term_name} [regexp -all -inline -line {DRT-1231\] Pin (\S+)/(\S+) does not have access point} \
+    $text] {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} continue
     set iterm [$inst findITerm $term_name]
