@@ -263,5 +263,23 @@ is linked from the first column.
      - 0
      - -
      - 5981.7
+   * - :doc:`014-engine-eco-routed`, ECO on the fourth tree (detailed route stopped by DRT-1231 in its third pass)
+     - kpc_engine
+     - 09_eco repair, before its detailed route
+     - 5.4
+     - 0
+     - 5.1
+     - -
+     - 3,183 after the second pass
+     - 5981.5
+   * - :doc:`014-engine-eco-routed`, fifth tree with slew repaired to 35% under the limit (trial)
+     - kpc_engine
+     - 07_global, after the hold and slew rounds
+     - -5.9
+     - -14.2
+     - 0.2
+     - 0
+     - -
+     - 6045.1
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

@@ -109,34 +109,38 @@ Open, each in signoff/pending with its figure:
 - Clock slew at TT, 101.6 ps on 15 register clock pins far from the rest of
   their clock gate copy's group, and port-register skew of 52.7 ps.
 - Signal slew, 55 pins over 320 ps at SS, most on the enable net above.
-- The fourth route, from the tree stage that splits gate copies by spread,
-  was stopped by the out-of-memory killer in its second detailed-route pass
-  (runs/012-engine-fourth-route-stopped.rst). The fourth tree of the next
-  rebuild's scripts (enable gate per gate copy, slew repair after copying,
-  gated branches and port registers balanced, ready flip-flops at their pins,
-  hold to 12 ps after the tree and a second hold round after the incremental
-  global route) was detailed-routed from its global route in runs 013 to 0
-  markers in 5 h 13 min (11,460, 1,906, 1,387, 54 and 0 after each pass;
-  halving the hold buffers did not reduce them). Its final stage reads, in the
-  flow's own report, setup -3.3 ps at SS (TNS -13.8 ps, two register file
-  gate enables) and hold +2.2 ps at FF, against -34.2 and -17.7 ps in the
-  third route. Sign-off's timing groups on that database (not the signed-off
-  stage) pass hold (+2.2 ps) and port-register skew, and fail setup at SS by
-  10.9 ps on 10 endpoints (`wgt_valid` into the register file), clock slew at
-  TT on 2 far pins and signal slew on 185 pins at SS. The ECO's repair on it
-  reached setup +5.4 ps and hold +5.1 ps in the flow's report; its detailed
-  route and the whole sign-off run have not yet run.
-- Three clock pins of that tree were over 60 ps at TT on global-route wires,
-  each the only sink of its leaf net more than 90 um from the driver. The tree
-  stage now gives such sinks a leaf buffer; its trial (fifth tree) had every
-  clock pin under 60 ps at TT before detailed routing (worst 52.5 ps), setup
-  -3.8 ps at SS and hold -3.7 ps at FF on global-route wires
-  (runs/013-engine-fourth-tree-routed.rst). No registered reset copy per unit
-  was added: the timing of the rebuild will show whether the enable gates per
-  copy suffice.
+- The fourth tree of the next rebuild's scripts (enable gate per gate copy,
+  slew repair after copying, gated branches and port registers balanced,
+  ready flip-flops at their pins, a second hold round after the incremental
+  global route) was detailed-routed in 5 h 13 min to 0 markers (runs 013).
+  Sign-off's timing groups on its final database pass hold (+2.2 ps) and
+  port-register skew, and fail setup at SS by 10.9 ps on 10 endpoints
+  (`wgt_valid` into the register file), clock slew at TT on 2 far pins and
+  signal slew on 185 pins at SS.
+- The flow read its port budgets against a different register from
+  sign-off's: the SDC picks the register nearest the mean clock arrival when
+  it is read, and the stages read it before their wires. On that final
+  database the flow's worst input path read -0.8 ps where sign-off reads
+  -10.9 ps. The stages now read their wires first and match sign-off's setup
+  and slew figures (runs/014-engine-eco-routed.rst).
+- The ECO on that database, with the corrected reading, repaired setup to
+  +5.4 ps at SS and hold to +5.1 ps at FF (68 cells), but its detailed route
+  stopped in its third pass with DRT-1231 on a pin of a net it had not
+  touched, after 2 h 17 min, and left no database. The stage's search for the
+  pins of such a stop read the wrong text; it is fixed, and the ECO has not
+  been run again.
+- On global-route wires the pins that sign-off later found over their slew
+  limit read 214 ps or more, and up to 1.5 times as much once extracted. The
+  route stage now repairs slew to 35% under the limit at the top, and once
+  more after the hold rounds. With the far clock sinks buffered (fifth tree),
+  every clock pin was under 60 ps at TT before detailed routing, and the
+  global-route stage ended at -5.9 ps setup at SS and +0.2 ps hold at FF; that
+  tree's detailed route had not finished when this was written.
 - `make signoff` has not yet run from a clean clone, and does not fit in six
-  hours: the top's detailed route takes three to four hours, and every routed
-  ECO another whole route. A pass costs the same whatever its markers, since
+  hours: the top's detailed route takes three to five hours, and every routed
+  ECO another whole route (the ECO's first two passes took 59 min each, as
+  long as the first route's). A pass costs about the same whatever its
+  markers, since
   the router works every region of the 142,800 um2 die in every pass (the
   top's standard cells fill 4.3% of its core); reserving the lower layers
   cut the tile's first-pass markers by a quarter but its router time by only
