@@ -37,8 +37,8 @@ result on the design as built.
        registered in the column feeder in C + 4 and the memory read in C + 5.
      - SVA assertions in the tile (two cycles) and the top (five cycles),
        timing at SS of both levels
-     - assertions hold in every bench run, tile met (+10.5 ps routed, run
-       005). Top open: at placement the correlation paths are its worst, at
+     - assertions hold in every bench run, tile met (+11.1 ps routed, run
+       014). Top open: at placement the correlation paths are its worst, at
        -0.7 ps, and routed they miss by 32.2 ps because the capturing clock
        arrives 70 ps before the launching one (run 011)
    * - DR-03

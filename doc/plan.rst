@@ -733,10 +733,10 @@ Fixed outlines replace this sizing (see `Outlines`_).
        area with scan flip-flops times 1.085
      - ``make kpc_tile-floorplan``
    * - tile, routed
-     - 28,649 standard cells, 58.5% of the core
+     - 28,645 standard cells, 58.5% of the core
      - ``make kpc_tile-final``, ``make check-util``
    * - tile setup at SS after Vt recovery
-     - WNS +10.5 ps, worst hold +6.8 ps at FF
+     - WNS +11.1 ps, worst hold +5.9 ps at FF (run 014)
      - tile sign-off run
    * - top, first synthesis
      - 22,996 cells of its own logic
@@ -1245,12 +1245,13 @@ recovered tile views.
      - 96.2%, 1.4%, 2.4%
    * - leakage at TT
      - 16.90 uW
-     - 14.10 uW
+     - 14.08 uW
    * - setup WNS at SS
-     - +33.5 ps
-     - +10.5 ps
+     - +29.9 ps
+     - +11.1 ps
 
-The recovery swapped 844 of the 1,928 LVT and SLVT cells.
+The recovery swapped 835 of the 1,928 LVT and SLVT cells (the tile of run
+014).
 
 Verification
 ============

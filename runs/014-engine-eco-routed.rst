@@ -173,3 +173,26 @@ which did not fit in this session.
 A pass of the ECO costs what a pass of the first route costs (runs 013), and it
 left more markers after its second pass (3,183) than the first route did
 (1,906).
+
+The tile with the present scripts
+---------------------------------
+
+Every stage of the tile reads a changed script, so the tile was rebuilt from
+RTL to its views in a clean clone of f5f65ee (``make kpc_tile-final
+kpc_tile-abstract``, 93 min on three cores) and judged by a whole sign-off
+run (44 min on three cores):
+
+.. code-block:: text
+
+   [INFO FLW-0080] 08_final SS: WNS 11.1 ps, TNS 0.0 ps, worst hold 20.0 ps
+   [INFO FLW-0080] 08_final FF: WNS 205.0 ps, TNS 0.0 ps, worst hold 5.9 ps
+   [INFO FLW-0081] 08_final: 28645 standard cells (RVT 96.2%, LVT 1.4%, SLVT 2.4%), 3800.1 um2 with taps, 58.5% of the core
+   SIGNOFF PASS kpc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Against the tile signed off before (runs 012): setup +11.1 ps (was +10.5),
+hold +5.9 ps at FF (was +6.8), 28,645 cells (28,649), leakage 16.90 uW before
+recovery and 14.08 uW after it (16.96 and 14.16), IR drop 0.26%. Placement
+and the LEF are identical; the tree stage's repair changed a few cells, and
+the three Liberty views differ by fractions of a picosecond. This tile
+replaces the earlier one in build/ (lock is not applicable in the clone,
+which has no locked limits beside it; the checkout's lock check passes in CI).

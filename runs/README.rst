@@ -281,5 +281,14 @@ is linked from the first column.
      - 0
      - -
      - 6045.1
+   * - :doc:`014-engine-eco-routed`, tile rebuilt with the present scripts, whole sign-off run (SIGNOFF PASS)
+     - kpc_tile
+     - 08_final, sign-off
+     - 11.1
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 3775.4
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

@@ -23,22 +23,22 @@ green, other cells grey, and the M8 and M9 supply straps as thin purple lines.
 ## Targets and results
 
 The tile's figures come from its whole sign-off run on the present limits
-(commit da6a16b, runs/012-engine-fourth-route-stopped.rst), which passed, the top's from its whole sign-off run of the third route at
+and scripts (the tile rebuilt at commit f5f65ee, runs/014-engine-eco-routed.rst), which passed, the top's from its whole sign-off run of the third route at
 commit 7cc0275 (runs/011-engine-third-route.rst), which was judged on the limits
 before RTL freeze (IR drop 2.2% at the top). Figures that rest on the SRAM
 macros use the kit's typical-only views with a 10% derate and are estimates.
 
 | target | specification | tile | top | 
 |---|---|---|---|
-| setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps clock | +10.5 ps | -34.2 ps (open) |
-| hold at FF | 8 ps uncertainty | +6.8 ps | -17.7 ps (open) |
+| setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps clock | +11.1 ps | -34.2 ps (open) |
+| hold at FF | 8 ps uncertainty | +5.9 ps | -17.7 ps (open) |
 | clock slew at TT | 60 ps | pass | 101.6 ps on 15 pins (open) |
 | port-register skew | 46.9 ps of the mean | pass | 52.7 ps on 16 of 477 (open) |
 | signal slew | Liberty limits | pass | 55 pins over 320 ps at SS (open) |
 | throughput | one point in 256 cycles | 256 cycles per point, 16 lanes | |
 | lanes | 12 to 16 | 16 | |
-| cells | tile about 27,000, top about 17,000 (23,000 planned at RTL freeze) | 26,093 synthesized, 28,649 routed | 22,996 at first synthesis, 23,175 in the routed netlist, 39,517 routed |
-| whole engine | about 233,000 placed cells and 17 macros | | 268,709 cells routed (8 x 28,649 + 39,517) |
+| cells | tile about 27,000, top about 17,000 (23,000 planned at RTL freeze) | 26,093 synthesized, 28,645 routed | 22,996 at first synthesis, 23,175 in the routed netlist, 39,517 routed |
+| whole engine | about 233,000 placed cells and 17 macros | | 268,677 cells routed (8 x 28,645 + 39,517) |
 | utilization | tile 58%, top 52% | 58.5% | 53.5% |
 | die area | tile at most 6,930 um2, top at most 146,900 um2 | 6,868 um2 | 142,809 um2 |
 | static IR drop | 0.6% in the tile, 2.4% at the top | 0.26% | 2.198% VDD, 1.841% VSS (pessimistic: each memory draws its Liberty power plus the requirements' figure) |
