@@ -85,9 +85,9 @@ Closed:
 - The specification (doc/), the bit-exact model, the full RTL at mission size
   and the self-checking testbench with its sustained workload.
 - The tile from RTL to GDS through the project's own flow, signed off on the
-  present limits. Rebuilt with the present scripts (fixed outline), every
-  database through its final stage and its views are byte-identical to the
-  signed-off ones (runs/012-engine-fourth-route-stopped.rst).
+  present limits and rebuilt from RTL with the present scripts (wires read
+  before constraints) for a second whole run that passed
+  (runs/014-engine-eco-routed.rst).
 - The top through routing to GDS with no router markers, and in its whole
   sign-off run the proofs against synthesis and the RTL, every gate-level run,
   DRC, LVS, power (186.6 mW) and IR drop (runs/011-engine-third-route.rst).
