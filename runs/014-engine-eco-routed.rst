@@ -196,3 +196,33 @@ and the LEF are identical; the tree stage's repair changed a few cells, and
 the three Liberty views differ by fractions of a picosecond. This tile
 replaces the earlier one in build/ (lock is not applicable in the clone,
 which has no locked limits beside it; the checkout's lock check passes in CI).
+
+Fifth tree, detailed route
+--------------------------
+
+The fifth tree's global route above went on into detailed routing
+(``ROUTE_FROM=07_global``, snapshot of b4a9120, 14 threads, chained with its
+final stage and ECO). Its first pass left 11,346 markers in 52 min (8.9 CPU h),
+as many as the fourth tree's (11,460): the 364 slew buffers did not add to
+them. The route had not finished when this record was written.
+
+Not run
+-------
+
+- A whole sign-off run of the top. The latest one is still that of the third
+  route (runs 011), whose figures stand in signoff/pending.
+- The ECO of the fourth tree again, after the fix of its DRT-1231 search: it
+  would take another whole detailed route.
+- ``make signoff`` from a clean clone.
+
+Next
+----
+
+- Judge the fifth tree's final stage with sign-off's timing and electrical
+  groups. With the wires read first, the flow's own report now gives
+  sign-off's setup and slew, so the final stage shows what the ECO has left.
+- Every buffer the ECO adds costs a whole detailed route of three to four
+  hours and the risk of a DRT-1231 stop on an untouched net. Where only setup
+  is short, a repair that swaps cells in place (Vt twins and sizes of the same
+  footprint) keeps every wire and needs no router; leave the router to hold
+  and slew only.
