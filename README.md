@@ -167,7 +167,8 @@ OpenROAD flow's ASAP7 platform at `$FLOW_HOME/platforms/asap7`, used in place.
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). On a clean clone of
-commit 4e3871e with an empty HOME it passed in 23 minutes (1,351 s).
+commit d17ded8 with an empty HOME, on four cores beside a detailed route, it
+passed in 23 minutes (1,375 s).
 
 | command | what it does |
 |---|---|
