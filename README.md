@@ -60,7 +60,9 @@ Standard cells only (taps, fill and decap left out; the 17 SRAM macros leak
 2,191.3 uW in the kit's typical view, counted apart). Before recovery is the
 routed database, after it the final one: the tile from runs 005, the top from
 runs 011, by `make vt-leakage` (doc/leakage.rst). The top's figures will be
-replaced by the next whole run's.
+replaced by the next whole run's. The tile rebuilt in runs 014 has the same
+mix (RVT 96.2%, SLVT 2.4%), 16.90 uW before recovery and 14.08 uW after it, in
+its final stage's own report; the table has not been made again for it.
 
 | level | SLVT before | SLVT after | RVT after | leakage at TT before | after | setup at SS before | after | hold at FF |
 |---|---|---|---|---|---|---|---|---|
