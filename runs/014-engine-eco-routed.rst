@@ -172,7 +172,26 @@ which did not fit in this session.
 
 A pass of the ECO costs what a pass of the first route costs (runs 013), and it
 left more markers after its second pass (3,183) than the first route did
-(1,906).
+(1,906). scripts/drc_map.py on that pass's report (09_eco_drc.rpt-1.rpt, on
+09_eco_global.odb) places them unlike the first route's:
+
+.. code-block:: text
+
+   standard-cell area              3177
+     M2   Metal Spacing               1943
+     M1   Metal Spacing               1137
+   densest 20 um squares of the standard-cell area (markers, cells):
+     x    220 y    180     434   1865
+     x    240 y    180     370   1463
+     x    200 y    180     317   1682
+     x    280 y    180     222   1006
+     x    500 y    120     151   1535
+
+Nearly all are M1 and M2 spacing, in two packed areas (x 200 to 300 um at
+y 180 um, and x 480 to 540 um at y 120 to 160 um), where the first route had
+47 M1 markers in all after its first pass. The ECO changed 68 cells, so these
+markers come from the routed wires that it kept, not from its own cells; what
+the router finds wrong with them was not read further.
 
 The tile with the present scripts
 ---------------------------------
