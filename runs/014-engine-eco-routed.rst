@@ -189,9 +189,8 @@ left more markers after its second pass (3,183) than the first route did
 
 Nearly all are M1 and M2 spacing, in two packed areas (x 200 to 300 um at
 y 180 um, and x 480 to 540 um at y 120 to 160 um), where the first route had
-47 M1 markers in all after its first pass. The ECO changed 68 cells, so these
-markers come from the routed wires that it kept, not from its own cells; what
-the router finds wrong with them was not read further.
+47 M1 markers in all after its first pass. The ECO changed 68 cells; whether
+these markers lie at its cells or on the wires it kept was not read further.
 
 The tile with the present scripts
 ---------------------------------
