@@ -222,7 +222,10 @@ The fifth tree's global route above went on into detailed routing
 (``ROUTE_FROM=07_global``, snapshot of b4a9120, 14 threads, chained with its
 final stage and ECO). Its first pass left 11,346 markers in 52 min (8.9 CPU h),
 as many as the fourth tree's (11,460): the 364 slew buffers did not add to
-them. The route had not finished when this record was written.
+them. Its second pass left 1,582 (fourth tree 1,906) in 75 min (14.2 CPU h,
+29.0 GB peak). The route was stopped in its third pass at landing, since its
+last passes would not have ended within the session, and it left no routed
+database; its global route (07_global.odb) is kept.
 
 Not run
 -------

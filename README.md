@@ -136,8 +136,9 @@ Open, each in signoff/pending with its figure:
   route stage now repairs slew to 35% under the limit at the top, and once
   more after the hold rounds. With the far clock sinks buffered (fifth tree),
   every clock pin was under 60 ps at TT before detailed routing, and the
-  global-route stage ended at -5.9 ps setup at SS and +0.2 ps hold at FF; that
-  tree's detailed route had not finished when this was written.
+  global-route stage ended at -5.9 ps setup at SS and +0.2 ps hold at FF. Its
+  detailed route left 11,346 and 1,582 markers after its first two passes and
+  was stopped in the third, so that the session ended between runs.
 - `make signoff` has not yet run from a clean clone, and does not fit in six
   hours: the top's detailed route takes three to five hours, and every routed
   ECO another whole route (the ECO's first two passes took 59 min each, as
