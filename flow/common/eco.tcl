@@ -36,8 +36,9 @@ if {$resume} {
 
   # clock pins over the slew limit at TT
   # Sign-off holds the clock pin of every register, clock gate and macro to 60 ps at TT, and the tree's own buffers
-  # are not judged. The ECO aims 5 ps lower, since the flow's extraction reads a little under sign-off's.
-  set clock_slew_target 55.0
+  # are not judged. Read with the SPEF before the constraints, the flow gives sign-off's clock slew to 0.1 ps
+  # (u_reset_sync.s1_reg/CLK, 83.7 ps in both on the fourth tree's final database), so the ECO keeps 1 ps.
+  set clock_slew_target 59.0
 
   proc typical_slew {pin} {
     sta::redirect_string_begin
@@ -134,9 +135,15 @@ if {$resume} {
     incr split
   }
 
-  # slew, setup, then hold with the signed-off margin
-  # Setup keeps a small margin here, because the parasitics are extracted and the Vt recovery is done.
+  # setup in place
+  # A Vt twin keeps the cell's footprint and pins, so its wires stay valid and no net is routed again. On the fourth
+  # tree's final database 19 such swaps took setup at SS from -11.2 to +5.4 ps. Setup keeps a small margin here,
+  # because the parasitics are extracted and the Vt recovery is done.
   set eco_setup_margin 5
+  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -repair_tns 100
+  report_corners 09_eco_swap
+
+  # slew, the setup that swaps left, then hold with the signed-off margin
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin

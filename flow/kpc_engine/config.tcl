@@ -103,6 +103,8 @@ if {[info exists ::env(TILE_GDS)]} {
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 
 # routed ECO
-# Hold at the fast corner read 2.6 ps worse in sign-off than in the final stage (the top's first whole run). Every
-# buffer that the ECO adds sends the whole die through the router again, so it repairs to 5 ps only.
-set eco_hold_margin 5
+# Every buffer that the ECO adds sends the whole die through the router again, for three to four hours. Hold at the
+# fast corner read 2.6 ps worse in sign-off than in the final stage of the top's first whole run, when the flow read
+# its constraints before the wires; read in sign-off's order, both gave +2.2 ps on the fourth tree's final database.
+# The ECO therefore repairs hold to 1 ps.
+set eco_hold_margin 1
