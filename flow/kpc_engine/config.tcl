@@ -53,7 +53,10 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # placement
-set place_density 0.60
+# The tree stage adds clock gate copies with their own small trees, and the route stage hold buffers, beside the
+# registers: at 0.60 the channels between the register file's SRAMs went from 0.46 to 0.80 of their row area, where
+# the router left most of its markers. At 0.45 they reach 0.58 by the end of global routing.
+set place_density 0.45
 # Repair buffers on long wires can land over a tile, up to 28.5 um from its nearest edge, so legalization may move a
 # cell further than its default window.
 set max_displacement {1200 150}
