@@ -1,0 +1,136 @@
+Top: setup repaired in place, where the router's markers sit, and the fifth tree routed
+=======================================================================================
+
+Setup repair by Vt twins
+------------------------
+
+Every cell that the ECO stage adds or resizes sends the whole die through the
+detailed router again (three to five hours, runs 013 and 014). A Vt twin has
+the footprint and pins of the cell it replaces, so a swap in place keeps every
+wire. The resizer's Vt move alone (``repair_timing -setup -sequence
+vt_swap``) was tried on the fourth tree's final database, read as the ECO
+stage reads it (SPEF, constraints, SPEF, one thread):
+
+.. code-block:: text
+
+   [INFO FLW-0080] vt_before SS: WNS -11.2 ps, TNS -29.6 ps, worst hold 16.1 ps
+   [INFO FLW-0080] vt_before FF: WNS 121.3 ps, TNS 0.0 ps, worst hold 2.2 ps
+   [INFO RSZ-0051] Resized 19 instances: 0 up, 0 up match, 0 down, 19 VT
+   [INFO FLW-0080] vt_after SS: WNS 5.4 ps, TNS 0.0 ps, worst hold 16.1 ps
+   [INFO FLW-0080] vt_after FF: WNS 130.1 ps, TNS 0.0 ps, worst hold 2.2 ps
+
+The 19 swaps reach the same setup as the whole repair of runs 014 (+5.4 ps),
+which had changed 68 cells and 128 nets, and leave the Vt mix at RVT 88.8%,
+SLVT 2.9%. Hold at FF is untouched. The move needs the global router's
+incremental mode to be open: without ``global_route -start_incremental`` it
+crashed in the router's net callback (signal 11).
+
+From 88e55a5 the ECO stage runs this move first and the general repair only on
+what it leaves. Its hold margin is now 1 ps and its clock slew target 59 ps:
+the 5 ps and 55 ps before allowed for the flow reading better than sign-off,
+and with the wires read first both agree on the fourth tree's final database
+(hold +2.2 ps at FF in both, ``u_reset_sync.s1_reg/CLK`` 83.7 ps at TT in
+both). With no cell moved or resized, the stage does not run the router.
+
+Where the markers sit
+---------------------
+
+scripts/drc_map.py on the fifth tree's second-pass markers (runs 014, 1,582)
+put 1,545 of them in the standard-cell area, densest in the channel between
+``u_weight2`` and ``u_feat2`` (x 200 to 300 um, y 160 to 200 um) and east of
+``u_weight7`` (x 480 to 540 um, y 120 to 160 um), the same squares as the
+fourth tree's ECO markers. Cell area over row area in 20 um squares, outside
+macros, on the databases of the fifth tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - square (x, y in um)
+     - 05_place
+     - 06_cts
+     - 07_global
+   * - 240, 180
+     - 0.46
+     - 0.78
+     - 0.80
+   * - 220, 180
+     - 0.48
+     - 0.72
+     - 0.75
+   * - 520, 120
+     - 0.59
+     - 0.74
+     - 0.75
+   * - 500, 120
+     - 0.53
+     - 0.68
+     - 0.70
+
+Placement leaves these squares near its target of 0.60, and the tree stage
+fills them to 0.7 to 0.8. In the square at (240, 180) 230 of its 1,579 cells
+are BUFx12 clock buffers below the register file's clock gate copies, and 116
+are hold buffers. Across the top, the tree builder gave 656 of the 772 clock
+gate outputs a two-level tree of their own: 2,014 BUFx12 and 192 BUFx8, 503 um2
+or 8.4% of the top's cell area, even where a gate copy clocks two or four
+registers (332 copies got three buffers for so few). The builder's root
+buffer setting (BUFx12) applies to every net it builds, gated ones too.
+
+Placement density
+-----------------
+
+The placement stage was run again with a target density of 0.45 (against
+0.60), from the same floorplan, followed by the tree stage and the global
+route stage (``ROUTE_TO=07_global``), from a snapshot of 88e55a5 with only
+that setting changed, on four threads beside the fifth tree's detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - density 0.60 (fifth tree)
+     - density 0.45
+   * - 05_place: wire length (HPWL), setup SS
+     - 448,740 um, -0.7 ps
+     - 458,633 um, -0.4 ps
+   * - 05_place: densest square
+     - 0.59
+     - 0.45
+   * - 06_cts: setup SS, hold FF
+     - -6.5 ps, -8.0 ps
+     - +11.5 ps, +5.4 ps
+   * - 06_cts: cells
+     - 35,936
+     - 36,418
+   * - 06_cts: densest square off the clock port
+     - 0.78
+     - 0.56
+   * - 07_global before repair: setup SS, hold FF
+     - -41.1 ps, -8.6 ps
+     - -32.1 ps, -19.2 ps
+   * - route stage's buffers: slew, hold (two rounds), slew again
+     - 300, 9 + 215, 64
+     - 382, 1,177 + 196, 41
+   * - end of the global-route stage: setup SS, hold FF
+     - -5.9 ps (TNS -14.2), +0.2 ps
+     - -8.1 ps (TNS -29.6), +7.5 ps
+   * - cells, global-route overflow
+     - 37,759, 0
+     - 38,242, 0
+   * - densest square off the clock port
+     - 0.80
+     - 0.58
+   * - clock pins at TT (``make clock-pin-slew``)
+     - worst 52.5 ps, 0 of 6,408 over 60
+     - worst 56.2 ps, 0 of 6,434 over 60
+   * - global-route stage wall time
+     - 100 min, two cores
+     - 32 min, four threads
+
+At 0.45 the squares that held the markers end the global route at 0.56 to 0.58
+of their row area, with no overflow, every clock pin under 60 ps at TT, and
+setup and hold at the end of the stage within a few picoseconds of the fifth
+tree's. Its hold repair added 1,373 buffers against 224, since hold at FF read
+-19.2 ps on the first global-route wires against +5.4 ps after the tree; which
+paths moved was not read. The setting is 0.45 from this commit on; its tree has not been
+detail-routed (its 07_global.odb is kept for that).
+
