@@ -134,3 +134,44 @@ tree's. Its hold repair added 1,373 buffers against 224, since hold at FF read
 paths moved was not read. The setting is 0.45 from this commit on; its tree has not been
 detail-routed (its 07_global.odb is kept for that).
 
+
+Clock gate copies without trees
+-------------------------------
+
+The tree stage copies each clock gate for every group of up to 16 registers
+within 15 um, so that a gated register sits one gate below a leaf of the tree
+as an ungated one sits one buffer below it. The builder still gives each gate
+copy's net a tree of its own. A trial from the density trial's placement
+(snapshot of a767c59) told the builder to skip every gate copy's net
+(``cts::set_skip_clock_nets``) and sized each copy by its group (ICGx1 up to
+6 registers, ICGx2 up to 12, ICGx3 above), through the tree stage. A first
+attempt passed the names to ``set_cts_config -skip_nets``, which found only
+the 24 of 85 names without brackets, and was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, density 0.45
+     - gate copies with trees
+     - gate copies without trees
+   * - register arrivals at SS on the bare tree, 5% to 95%
+     - 533.8 to 583.5 ps (mean 560.2)
+     - 452.9 to 513.8 ps (mean 481.2)
+   * - the same with tiles and macros joined
+     - 568.8 to 616.3 ps (mean 593.5)
+     - 566.8 to 625.4 ps (mean 593.8)
+   * - ``nbr_*`` port registers against the mean
+     - 571.7 to 611.8 ps, none more than 30 ps late
+     - 606.6 to 665.4 ps, 128 of 129 more than 30 ps late
+   * - cells and area after the tree, before repair
+     - 31,424, 5,547 um2
+     - 28,937, 4,979 um2
+   * - setup SS and hold FF after the tree, before repair
+     - -199.3 ps, -42.4 ps
+     - -144.5 ps, -101.1 ps
+
+Without the gate copies' trees the top holds 2,487 fewer cells and 568 um2
+less area, and the bare tree is 79 ps shorter, so its root needs four pads to
+wait for the tiles' chains where the other needs one. The neighbor interface's port registers arrive up to
+71.6 ps after the mean, against the 46.9 ps that sign-off allows, and hold
+before repair is 59 ps worse at FF. The change is not taken into the flow.
