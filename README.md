@@ -142,12 +142,18 @@ Open, each in signoff/pending with its figure:
 - `make signoff` has not yet run from a clean clone, and does not fit in six
   hours: the top's detailed route takes three to five hours, and every routed
   ECO another whole route (the ECO's first two passes took 59 min each, as
-  long as the first route's). A pass costs about the same whatever its
-  markers, since
-  the router works every region of the 142,800 um2 die in every pass (the
-  top's standard cells fill 4.3% of its core); reserving the lower layers
-  cut the tile's first-pass markers by a quarter but its router time by only
-  6% (runs 013).
+  long as the first route's). The router's later passes work where its
+  markers sit, in the channels beside the register file's SRAMs and east of
+  `u_weight7`, which the tree stage's clock gate copies, their small trees
+  and the hold buffers fill from 0.46 to 0.80 of their row area. The
+  placement density is now 0.45 (was 0.60), which leaves those channels at
+  0.58 after global routing with no overflow and every clock pin under 60 ps
+  at TT; that tree has not yet been detail-routed
+  (runs/015-engine-fifth-tree-routed.rst).
+- The ECO stage now repairs setup first by Vt twins in place, which keep
+  every wire, and runs the router only for what needs new or resized cells.
+  On the fourth tree's final database 19 such swaps took setup at SS from
+  -11.2 to +5.4 ps (runs 015).
 
 Weaknesses that stand:
 - The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
