@@ -176,8 +176,8 @@ OpenROAD flow's ASAP7 platform at `$FLOW_HOME/platforms/asap7`, used in place.
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). On a clean clone of
-commit d17ded8 with an empty HOME, on four cores beside a detailed route, it
-passed in 23 minutes (1,375 s).
+commit dee4a36 with an empty HOME, on four cores beside a detailed route, it
+passed in 22 minutes (1,296 s).
 
 | command | what it does |
 |---|---|
