@@ -175,3 +175,66 @@ less area, and the bare tree is 79 ps shorter, so its root needs four pads to
 wait for the tiles' chains where the other needs one. The neighbor interface's port registers arrive up to
 71.6 ps after the mean, against the 46.9 ps that sign-off allows, and hold
 before repair is 59 ps worse at FF. The change is not taken into the flow.
+
+Fifth tree, detailed route and final stage
+------------------------------------------
+
+The fifth tree (slew margin 35%, far clock sinks buffered, placement density
+0.60) was detail-routed from its global route of runs 014
+(``ROUTE_FROM=07_global``, snapshot of b4a9120, 14 threads), alone on the
+machine apart from the trials above, and went on into its final stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers after it
+     - wall time
+     - CPU time
+   * - 0
+     - 11,346
+     - 58 min
+     - 10.5 h
+   * - 1
+     - 1,582
+     - 78 min
+     - 14.7 h
+   * - 2
+     - 1,252
+     - 64 min
+     - 9.5 h
+   * - 3
+     - 37
+     - 42 min
+     - 5.6 h
+   * - 4, 5, 6
+     - 6, 6, 0
+     - 8, 2 and 11 min
+     - 2.5 h
+
+Detailed routing took 4 h 25 min (42.8 CPU hours), the stage
+4 h 29 min (28.1 GB peak); 532,806 um of wire and 382,271 vias. The first two passes left the
+same counts as in runs 014, so the router repeats exactly on 14 threads. The
+final stage (Vt recovery, fill, GDS) took 8 min:
+
+.. code-block:: text
+
+   [INFO FLW-0091] 07_route: 0 router markers
+   [INFO FLW-0080] 07_route_extracted SS: WNS 2.9 ps, TNS 0.0 ps, worst hold 1.3 ps
+   [INFO FLW-0080] 07_route_extracted FF: WNS 127.1 ps, TNS 0.0 ps, worst hold -7.6 ps
+   [INFO FLW-0080] 08_final SS: WNS 2.9 ps, TNS 0.0 ps, worst hold 1.4 ps
+   [INFO FLW-0080] 08_final TT: WNS 91.0 ps, TNS 0.0 ps, worst hold 2.4 ps
+   [INFO FLW-0080] 08_final FF: WNS 127.4 ps, TNS 0.0 ps, worst hold -7.9 ps
+   [INFO FLW-0081] 08_final: 37759 standard cells (RVT 88.9%, LVT 8.2%, SLVT 2.9%), 6045.1 um2 with taps, 4.3% of the core
+
+Setup at SS passes on extracted wires. Hold at FF misses on three endpoints
+(read on 08_final, every cell on them RVT already):
+
+.. code-block:: text
+
+   -7.9 ps  feature_write_data[259]_reg/QN -> u_feat4.memory/wdata_in[3]   (INVx2)
+   -5.1 ps  u_weight5.chip_enable_reg/QN -> u_weight5.memory/ce_in        (BUFx2, INVx1)
+   -0.4 ps  wgt_data[125] -> u_feed0.weight_write_data[125]_reg/D          (port buffer BUFx2)
+
+Two are SRAM inputs, whose views ask for hold at the pin, and one a weight
+port input.

@@ -135,18 +135,23 @@ if {$resume} {
     incr split
   }
 
+  # slew, then hold with the signed-off margin
+  repair_design
+  repair_timing -hold -hold_margin $eco_hold_margin
+
   # setup in place
   # A Vt twin keeps the cell's footprint and pins, so its wires stay valid and no net is routed again. On the fourth
   # tree's final database 19 such swaps took setup at SS from -11.2 to +5.4 ps. Setup keeps a small margin here,
   # because the parasitics are extracted and the Vt recovery is done.
+  # The swaps come last: a swap marks its nets for the incremental global route, and a later repair that estimated
+  # one of them from it stopped with RSZ-0074 (fifth tree). Only setup that the swaps leave short goes to the
+  # general repair.
   set eco_setup_margin 5
   repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -repair_tns 100
   report_corners 09_eco_swap
-
-  # slew, the setup that swaps left, then hold with the signed-off margin
-  repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $eco_hold_margin
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  }
   report_corners 09_eco_repair
 
   # Only new and resized cells may move, so the routing of every other cell stays valid.
