@@ -172,9 +172,14 @@ the 24 of 85 names without brackets, and was stopped.
 
 Without the gate copies' trees the top holds 2,487 fewer cells and 568 um2
 less area, and the bare tree is 79 ps shorter, so its root needs four pads to
-wait for the tiles' chains where the other needs one. The neighbor interface's port registers arrive up to
-71.6 ps after the mean, against the 46.9 ps that sign-off allows, and hold
-before repair is 59 ps worse at FF. The change is not taken into the flow.
+wait for the tiles' chains where the other needs one. The neighbor
+interface's port registers arrive up to 71.6 ps after the mean, against the
+46.9 ps that sign-off allows, and hold before repair is 59 ps worse at FF.
+After the tree stage's repair it held 32,504 cells (36,418 with the trees),
+setup +2.1 ps and hold -22.1 ps at FF, which the repair did not close; on
+global-route wires, after the first repair round, setup was -24.3 ps and hold
+-15.8 ps at FF. The trial was stopped in its second hold round, and the change
+is not taken into the flow.
 
 Fifth tree, detailed route and final stage
 ------------------------------------------
@@ -238,3 +243,30 @@ Setup at SS passes on extracted wires. Hold at FF misses on three endpoints
 
 Two are SRAM inputs, whose views ask for hold at the pin, and one a weight
 port input.
+
+ECO on the fifth tree
+---------------------
+
+The ECO stage of 88e55a5 ran on this final database and stopped after 4 min:
+its three Vt swaps took setup to +5.5 ps, and the slew repair after them
+stopped with ``RSZ-0074`` (failed to build a tree from global routes) on
+``net12056``, driven by ``rebuffer12121``. Without the swaps, the same
+repair on the same database finds nothing to do and ends cleanly. From 80bb51e
+the swaps come after the slew and hold repairs, and the general setup repair
+runs only when the swaps leave setup short. Tried from a copy of the final
+database:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 4 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+   [INFO FLW-0080] 09_eco_repair SS: WNS 5.5 ps, TNS 0.0 ps, worst hold 4.9 ps
+   [INFO FLW-0080] 09_eco_repair TT: WNS 91.8 ps, TNS 0.0 ps, worst hold 6.7 ps
+   [INFO FLW-0080] 09_eco_repair FF: WNS 128.1 ps, TNS 0.0 ps, worst hold 1.7 ps
+   [INFO FLW-0096] ECO: 5 cells new, moved or resized, 3 swapped to a Vt twin in place, 10 nets to route again
+
+The stage wrote its repaired database (09_eco_global.odb) and was stopped in
+the detailed route's pin access, since a whole detailed route would not have
+ended within the session. The five hold buffers need the router; the Vt swaps
+alone would not.

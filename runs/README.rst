@@ -290,5 +290,41 @@ is linked from the first column.
      - 0
      - 0
      - 3775.4
+   * - :doc:`015-engine-fifth-tree-routed`, fifth tree detailed-routed from its global route, sign-off timing and electrical groups
+     - kpc_engine
+     - 08_final, sign-off slack, clocks, electrical
+     - 2.9
+     - 0
+     - -7.9
+     - 0
+     - 0
+     - 6045.1
+   * - :doc:`015-engine-fifth-tree-routed`, ECO on the fifth tree (stopped at its detailed route)
+     - kpc_engine
+     - 09_eco repair, before its detailed route
+     - 5.5
+     - 0
+     - 1.7
+     - -
+     - -
+     - 6045.4
+   * - :doc:`015-engine-fifth-tree-routed`, placement density 0.45 (trial)
+     - kpc_engine
+     - 07_global, after the hold and slew rounds
+     - -8.1
+     - -29.6
+     - 7.5
+     - 0
+     - -
+     - 6105.9
+   * - :doc:`015-engine-fifth-tree-routed`, clock gate copies without trees (trial)
+     - kpc_engine
+     - 06_cts
+     - 2.1
+     - 0
+     - -22.1
+     - -
+     - -
+     - 5245.8
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

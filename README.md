@@ -11,7 +11,9 @@ The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
 **The engine is not signed off.** The tile gives SIGNOFF PASS. The top's
 latest whole sign-off run (its third route) gives SIGNOFF FAIL on slack, clock
 slew and port skew, and signal slew; each miss is listed below with its figure
-and cause.
+and cause. On the top's fifth tree, routed since, sign-off's timing, clock
+and electrical groups pass everything but hold at FF, which misses by 7.9 ps
+on three endpoints (runs/015-engine-fifth-tree-routed.rst).
 
 ![routed top level](doc/images/kpc_engine_final.png)
 
@@ -97,7 +99,9 @@ Closed:
   the tile and for the third route's top, the Vt and leakage report
   (`make vt-leakage`) and the integration notes (doc/integration.rst).
 
-Open, each in signoff/pending with its figure:
+Open. The first four items are the misses of the third route's whole run;
+signoff/pending carries the latest figure of each class that still fails
+(hold at FF, from the fifth tree):
 - Setup at SS, -34.2 ps. The reset term of the register file's clock gate
   enables reaches every gate copy through one AO21x1 at 339 ps of slew, with
   the gates clocked 158 ps ahead of their registers; a correlation unit
@@ -109,8 +113,10 @@ Open, each in signoff/pending with its figure:
   hold +15.1 ps at FF with 578 cells changed, on extracted wires and with
   the new nets not yet routed.
 - Clock slew at TT, 101.6 ps on 15 register clock pins far from the rest of
-  their clock gate copy's group, and port-register skew of 52.7 ps.
-- Signal slew, 55 pins over 320 ps at SS, most on the enable net above.
+  their clock gate copy's group, and port-register skew of 52.7 ps. Both pass
+  on the fifth tree's final database (runs 015).
+- Signal slew, 55 pins over 320 ps at SS, most on the enable net above. It
+  passes on the fifth tree's final database (runs 015).
 - The fourth tree of the next rebuild's scripts (enable gate per gate copy,
   slew repair after copying, gated branches and port registers balanced,
   ready flip-flops at their pins, a second hold round after the incremental
@@ -136,9 +142,17 @@ Open, each in signoff/pending with its figure:
   route stage now repairs slew to 35% under the limit at the top, and once
   more after the hold rounds. With the far clock sinks buffered (fifth tree),
   every clock pin was under 60 ps at TT before detailed routing, and the
-  global-route stage ended at -5.9 ps setup at SS and +0.2 ps hold at FF. Its
-  detailed route left 11,346 and 1,582 markers after its first two passes and
-  was stopped in the third, so that the session ended between runs.
+  global-route stage ended at -5.9 ps setup at SS and +0.2 ps hold at FF.
+- The fifth tree was detail-routed to 0 markers in 4 h 25 min (seven passes)
+  and carried through its final stage. `signoff run --only
+  slack,clocks,electrical` on that database: setup at SS +2.9 ps, clock slew,
+  port-register skew and every slew, capacitance and fanout limit pass, and
+  hold at FF misses by 7.9 ps on three endpoints in both modes (two SRAM
+  inputs and one weight port input, every cell on them RVT already). The ECO
+  stage repairs them with 5 hold buffers to +1.7 ps, but those need another
+  whole detailed route, which has not run. That database is not the top's
+  signed-off stage, so the rest of sign-off (proofs, DRC, LVS, IR drop, own
+  checks) has not run on it (runs 015).
 - `make signoff` has not yet run from a clean clone, and does not fit in six
   hours: the top's detailed route takes three to five hours, and every routed
   ECO another whole route (the ECO's first two passes took 59 min each, as
