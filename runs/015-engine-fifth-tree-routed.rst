@@ -244,6 +244,28 @@ Setup at SS passes on extracted wires. Hold at FF misses on three endpoints
 Two are SRAM inputs, whose views ask for hold at the pin, and one a weight
 port input.
 
+Sign-off's timing, clock and electrical groups on this final database
+(``signoff run --only slack,clocks,electrical``, 35 min on six cores, from a
+scratch checkout of 88e55a5 whose ``files`` entries pointed at it):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 1455 s
+           fail pending/*: nothing fails under the pending row kpc_engine:electrical: remove the row
+   OPEN  slack        34 of 36 items passed, 1456 s
+           fail hold/func/FF: -0.007891 ns (at least 0), feature_write_data[259]_reg/QN to u_feat4.memory/wdata_in[3]; 3 of 15554 endpoints miss, by 0.01332 ns in all
+           fail hold/shift/FF: -0.007891 ns (at least 0), feature_write_data[259]_reg/QN to u_feat4.memory/wdata_in[3]; 3 of 15554 endpoints miss, by 0.01332 ns in all
+   FAIL  clocks       16 of 17 items passed, 2096 s
+           fail pending/*: nothing fails under the pending row kpc_engine:clocks: remove the row
+   figures: period_ns=0.9375 setup_slack_ns=0.002895 hold_slack_ns=-0.007891
+
+Against the fourth tree (runs 013): setup at SS passes (+2.9 ps, was -10.9),
+clock slew at TT passes on every pin (2 were over), signal slew passes at
+every corner (185 pins were over at SS), port-register skew still passes, and
+hold at FF misses by 7.9 ps on three endpoints (was +2.2 ps). Sign-off reads
+the flow's figures to the tenth of a picosecond. The clocks and electrical
+rows leave signoff/pending, and its slack row carries the hold miss.
+
 ECO on the fifth tree
 ---------------------
 
@@ -270,3 +292,26 @@ The stage wrote its repaired database (09_eco_global.odb) and was stopped in
 the detailed route's pin access, since a whole detailed route would not have
 ended within the session. The five hold buffers need the router; the Vt swaps
 alone would not.
+
+Not run
+-------
+
+- The ECO's detailed route on the fifth tree (10 nets), and so a 09_eco
+  database and a whole sign-off run of the top. Its repaired database is kept
+  for ``ECO_FROM=09_eco_global``.
+- A detailed route of the density-0.45 tree, the tree that the flow now
+  builds. Whether the lower density shortens the router's passes is therefore
+  not known.
+- ``make signoff`` from a clean clone.
+- The own checks (scan shift, four-state reset, flat timing, utilization, Vt
+  mix) on the fifth tree.
+
+Next
+----
+
+- Route the flow's present tree (density 0.45) and carry it through the ECO,
+  or finish the fifth tree's ECO route; each takes a session's detailed route.
+- The three hold misses lie on SRAM inputs and a port input whose cells are
+  all RVT. A hold repair that needs no router would have to slow cells in
+  place, which only a fourth, slower threshold flavor of the kit could do,
+  and the flow loads three.
