@@ -266,6 +266,25 @@ hold at FF misses by 7.9 ps on three endpoints (was +2.2 ps). Sign-off reads
 the flow's figures to the tenth of a picosecond. The clocks and electrical
 rows leave signoff/pending, and its slack row carries the hold miss.
 
+The own checks that read a routed database ran on it too, from the same
+scratch checkout. Flat timing read the top and the eight tiles on sign-off's
+netlists and parasitics (the tile's from ``signoff run --only slack`` on the
+tile in build/, which passed at +11.1 ps and +5.9 ps):
+
+.. code-block:: text
+
+   CHECK utilization kpc_engine 53.6% 52.0+-3.0% PASS
+   CHECK vt_mix kpc_engine SLVT=2.9%,RVT=88.9%,cell_leakage_TT=32.20uW SLVT<=25%,RVT>=35% PASS
+   CHECK flat_timing:func:SS kpc_engine setup=2.9ps,hold=1.3ps setup>=0,hold>=0 PASS
+   CHECK flat_timing:func:FF kpc_engine setup=129.2ps,hold=-7.9ps setup>=0,hold>=0 FAIL
+   CHECK flat_timing:shift:SS kpc_engine setup=4496.1ps,hold=25.3ps setup>=0,hold>=0 PASS
+   CHECK flat_timing:shift:FF kpc_engine setup=4712.9ps,hold=-5.1ps setup>=0,hold>=0 FAIL
+
+The only violated paths in its reports are two of the hold misses above
+(``feature_write_data[259]_reg`` and ``u_weight5.chip_enable_reg`` into their
+SRAMs). The third (-0.4 ps at the weight port input) is not among them, and
+its flat slack was not read.
+
 ECO on the fifth tree
 ---------------------
 
@@ -303,8 +322,7 @@ Not run
   builds. Whether the lower density shortens the router's passes is therefore
   not known.
 - ``make signoff`` from a clean clone.
-- The own checks (scan shift, four-state reset, flat timing, utilization, Vt
-  mix) on the fifth tree.
+- The scan shift and four-state reset checks on the fifth tree.
 
 Next
 ----
