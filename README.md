@@ -17,10 +17,14 @@ on three endpoints (runs/015-engine-fifth-tree-routed.rst).
 
 ![routed top level](doc/images/kpc_engine_final.png)
 
-The routed top of the third route (runs/011-engine-third-route.rst), drawn by
-`make pictures`: tiles light blue in two rows of four, SRAM macros orange and
-upright in the spine, registers dark blue, clock cells red, hold buffers
-green, other cells grey, and the M8 and M9 supply straps as thin purple lines.
+The routed top of the fifth tree's final database
+(runs/015-engine-fifth-tree-routed.rst), drawn by `make pictures` from a
+scratch checkout whose top database pointed at it: tiles light blue in two
+rows of four, SRAM macros orange and upright in the spine, registers dark
+blue, clock cells red, hold buffers green, other cells grey, and the M8 and M9
+supply straps as thin purple lines. The register file fills the channels at
+the centre and the result buffer the block east of `u_weight7`, where the
+router left most of its markers.
 
 ## Targets and results
 
