@@ -275,6 +275,7 @@ tile in build/, which passed at +11.1 ps and +5.9 ps):
 
    CHECK utilization kpc_engine 53.6% 52.0+-3.0% PASS
    CHECK vt_mix kpc_engine SLVT=2.9%,RVT=88.9%,cell_leakage_TT=32.20uW SLVT<=25%,RVT>=35% PASS
+   CHECK scan kpc_engine chains=9/9,flops=32005 all_chains PASS
    CHECK flat_timing:func:SS kpc_engine setup=2.9ps,hold=1.3ps setup>=0,hold>=0 PASS
    CHECK flat_timing:func:FF kpc_engine setup=129.2ps,hold=-7.9ps setup>=0,hold>=0 FAIL
    CHECK flat_timing:shift:SS kpc_engine setup=4496.1ps,hold=25.3ps setup>=0,hold>=0 PASS
@@ -322,7 +323,8 @@ Not run
   builds. Whether the lower density shortens the router's passes is therefore
   not known.
 - ``make signoff`` from a clean clone.
-- The scan shift and four-state reset checks on the fifth tree.
+- The four-state reset check, which simulates the RTL; the RTL has not
+  changed since it last passed.
 
 Next
 ----
