@@ -54,7 +54,7 @@ macros, on the databases of the fifth tree:
      - 0.78
      - 0.80
    * - 220, 180
-     - 0.48
+     - 0.46
      - 0.72
      - 0.75
    * - 520, 120
@@ -66,14 +66,14 @@ macros, on the databases of the fifth tree:
      - 0.68
      - 0.70
 
-Placement leaves these squares near its target of 0.60, and the tree stage
-fills them to 0.7 to 0.8. In the square at (240, 180) 230 of its 1,579 cells
-are BUFx12 clock buffers below the register file's clock gate copies, and 116
-are hold buffers. Across the top, the tree builder gave 656 of the 772 clock
-gate outputs a two-level tree of their own: 2,014 BUFx12 and 192 BUFx8, 503 um2
-or 8.4% of the top's cell area, even where a gate copy clocks two or four
-registers (332 copies got three buffers for so few). The builder's root
-buffer setting (BUFx12) applies to every net it builds, gated ones too.
+Placement leaves these squares under its target of 0.60, and the tree stage
+fills them to 0.7 to 0.8. In the square at (240, 180), 199 of its 1,579 cells
+are BUFx12 buffers of the trees below the register file's clock gate copies,
+27 are the tree's delay buffers and 116 are hold buffers. Across the top, the
+tree builder gave 656 of the 772 clock gate outputs a two-level tree of their
+own: 2,014 BUFx12 and 192 BUFx8, 503 um2 or 8.3% of the top's cell area at
+the end of the global-route stage, even where a gate copy clocks two or four
+registers (332 copies got three buffers for so few).
 
 Placement density
 -----------------
@@ -127,12 +127,12 @@ that setting changed, on four threads beside the fifth tree's detailed route:
      - 32 min, four threads
 
 At 0.45 the squares that held the markers end the global route at 0.56 to 0.58
-of their row area, with no overflow, every clock pin under 60 ps at TT, and
-setup and hold at the end of the stage within a few picoseconds of the fifth
-tree's. Its hold repair added 1,373 buffers against 224, since hold at FF read
--19.2 ps on the first global-route wires against +5.4 ps after the tree; which
-paths moved was not read. The setting is 0.45 from this commit on; its tree has not been
-detail-routed (its 07_global.odb is kept for that).
+of their row area, with no overflow and every clock pin under 60 ps at TT. At
+the end of the stage setup is 2.2 ps worse and hold 7.3 ps better than the
+fifth tree's. Its hold repair added 1,373 buffers against 224, since hold at
+FF read -19.2 ps on the first global-route wires against +5.4 ps after the
+tree; which paths moved was not read. The setting is 0.45 from 3ca92ae on; its
+tree has not been detail-routed (its 07_global.odb is kept for that).
 
 
 Clock gate copies without trees
