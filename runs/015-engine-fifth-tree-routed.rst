@@ -295,8 +295,9 @@ stopped with ``RSZ-0074`` (failed to build a tree from global routes) on
 ``net12056``, driven by ``rebuffer12121``. Without the swaps, the same
 repair on the same database finds nothing to do and ends cleanly. From 80bb51e
 the swaps come after the slew and hold repairs, and the general setup repair
-runs only when the swaps leave setup short. Tried from a copy of the final
-database:
+runs only when the swaps leave setup short; that repair, which would follow
+the swaps, may meet the same stop, and it has not yet run. Tried from a copy
+of the final database:
 
 .. code-block:: text
 
