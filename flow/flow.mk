@@ -11,7 +11,7 @@ FLOW_INPUTS_place := flow/common/scan_stitch.tcl flow/common/report.tcl flow/com
 FLOW_INPUTS_cts := flow/common/corners.tcl
 FLOW_INPUTS_route := flow/common/corners.tcl
 FLOW_INPUTS_final := flow/common/corners.tcl flow/common/vt_recover.tcl flow/common/vt_procs.tcl flow/common/final_views.tcl
-FLOW_INPUTS_eco := flow/common/corners.tcl flow/common/final_views.tcl
+FLOW_INPUTS_eco := flow/common/corners.tcl flow/common/hold_in_place.tcl flow/common/final_views.tcl
 
 .PHONY: FORCE
 FORCE:

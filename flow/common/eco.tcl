@@ -1,5 +1,6 @@
 source flow/common/session.tcl
 source flow/common/corners.tcl
+source flow/common/hold_in_place.tcl
 set_thread_count $stage_threads
 set ::clock_tree_built 1
 
@@ -21,6 +22,13 @@ if {$resume} {
 } else {
   open_corners 08_final {SS TT FF} routed
   report_corners 09_eco_before
+
+  # hold in place
+  # The swaps come before the incremental global route opens, so that no later repair finds their nets marked.
+  # Setup keeps a small margin here, because the parasitics are extracted and the Vt recovery is done.
+  set eco_setup_margin 5
+  hold_in_place $eco_hold_swaps $eco_hold_margin $eco_setup_margin
+  report_corners 09_eco_hold
 
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -141,13 +149,14 @@ if {$resume} {
 
   # setup in place
   # A Vt twin keeps the cell's footprint and pins, so its wires stay valid and no net is routed again. On the fourth
-  # tree's final database 19 such swaps took setup at SS from -11.2 to +5.4 ps. Setup keeps a small margin here,
-  # because the parasitics are extracted and the Vt recovery is done.
+  # tree's final database 19 such swaps took setup at SS from -11.2 to +5.4 ps.
   # The swaps come last: a swap marks its nets for the incremental global route, and a later repair that estimated
-  # one of them from it stopped with RSZ-0074 (fifth tree). Only setup that the swaps leave short goes to the
-  # general repair.
-  set eco_setup_margin 5
+  # one of them from it stopped with RSZ-0074 (fifth tree). Hold that the swaps take back is restored in place, and
+  # only setup that the swaps leave short goes to the general repair.
   repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -repair_tns 100
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]] < $eco_hold_margin} {
+    hold_in_place $eco_hold_swaps $eco_hold_margin $eco_setup_margin
+  }
   report_corners 09_eco_swap
   if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
