@@ -53,10 +53,12 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # placement
-# The tree stage adds clock gate copies with their own small trees, and the route stage hold buffers, beside the
-# registers: at 0.60 the channels between the register file's SRAMs went from 0.46 to 0.80 of their row area, where
-# the router left most of its markers. At 0.45 they reach 0.58 by the end of global routing.
-set place_density 0.45
+# The tree stage's gate copies and the route stage's hold buffers fill the channels between the register file's SRAMs
+# from 0.46 to 0.80 of their row area, where the router leaves most of its markers. At 0.45 those squares ended global
+# routing at 0.58, but the detailed route's first pass still took 51 min with 10,933 markers (fifth tree at 0.60: 58
+# min, 11,346), and its second pass kept pace with the fifth tree's to 60% (runs 016). The fifth tree, whose ECO
+# database runs 016 takes through sign-off, is placed at 0.60.
+set place_density 0.60
 # Repair buffers on long wires can land over a tile, up to 28.5 um from its nearest edge, so legalization may move a
 # cell further than its default window.
 set max_displacement {1200 150}
