@@ -14,7 +14,8 @@ if {$resume} {
   set block [ord::get_db_block]
   set touched {}
   foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       dict set touched [$net getName] $net
     }
   }
@@ -23,12 +24,18 @@ if {$resume} {
   open_corners 08_final {SS TT FF} routed
   report_corners 09_eco_before
 
-  # hold in place
-  # The swaps come before the incremental global route opens, so that no later repair finds their nets marked.
-  # Setup keeps a small margin here, because the parasitics are extracted and the Vt recovery is done.
+  # hold and setup in place
+  # Vt twins only, before the incremental global route opens: closing that mode took the wires off every net of the
+  # cells that the resizer's Vt move had swapped inside it (runs 016). Setup keeps a small margin, because the
+  # parasitics are extracted and the Vt recovery is done. On the fourth tree's final database the resizer's Vt move
+  # took setup at SS from -11.2 to +5.4 ps with 19 swaps (runs 015).
   set eco_setup_margin 5
-  hold_in_place $eco_hold_swaps $eco_hold_margin $eco_setup_margin
-  report_corners 09_eco_hold
+  hold_in_place $eco_vt_swaps $eco_hold_margin $eco_setup_margin
+  setup_in_place $eco_vt_swaps $eco_setup_margin $eco_hold_margin
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]] < $eco_hold_margin} {
+    hold_in_place $eco_vt_swaps $eco_hold_margin $eco_setup_margin
+  }
+  report_corners 09_eco_swap
 
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -147,17 +154,7 @@ if {$resume} {
   repair_design
   repair_timing -hold -hold_margin $eco_hold_margin
 
-  # setup in place
-  # A Vt twin keeps the cell's footprint and pins, so its wires stay valid and no net is routed again. On the fourth
-  # tree's final database 19 such swaps took setup at SS from -11.2 to +5.4 ps.
-  # The swaps come last: a swap marks its nets for the incremental global route, and a later repair that estimated
-  # one of them from it stopped with RSZ-0074 (fifth tree). Hold that the swaps take back is restored in place, and
-  # only setup that the swaps leave short goes to the general repair.
-  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -repair_tns 100
-  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]] < $eco_hold_margin} {
-    hold_in_place $eco_hold_swaps $eco_hold_margin $eco_setup_margin
-  }
-  report_corners 09_eco_swap
+  # setup that the twins leave short
   if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   }
@@ -213,6 +210,18 @@ if {$resume} {
     [dict size $touched] nets to route again"
 
   global_route -end_incremental -congestion_report_file $out_dir/reports/09_eco_congestion.rpt
+
+  # every net that has lost its wires is routed again, whatever took them
+  set bare 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr bare
+    }
+  }
+  utl::info FLW 150 "ECO: $bare more nets without wires after the incremental global route, [dict size $touched] to route"
 
   # The repaired database is kept, so a stopped run can start again here.
   write_db $out_dir/09_eco_global.odb

@@ -1,9 +1,12 @@
-# hold repair in place, with Vt twins only
-# A hold buffer is a new cell, and the router then reworks every net of the block: the ECO's detailed route took as
-# long as the first route. A Vt twin keeps the cell's footprint and pins, so the routed wires stand. On a path that
-# misses hold, a cell of the data path or a clock buffer that only the launching side uses moves to a slower twin,
-# and a clock buffer that only the capturing side uses moves to a faster one. A swap stays only if it lowers the
-# total hold miss, no endpoint that met hold misses it, and setup at every corner stays above its floor.
+# timing repair in place, with Vt twins only
+# A new cell sends the whole die through the detailed router again: the ECO's detailed route took as long as the
+# first route. A Vt twin keeps the cell's footprint and pins, so the routed wires stand, provided that the swap is made
+# with the global router's incremental mode closed: the resizer's own Vt move needs that mode, and closing it took
+# the wires off every net of the swapped cells (fifth tree, runs 016).
+# For hold, on a path below the margin a cell of the data path or a clock buffer that only the launching side uses
+# moves to a slower twin, and a clock buffer that only the capturing side uses to a faster one. For setup, a cell of
+# the data path moves to a faster twin. A swap stays only if it lowers the total shortfall below the margin, no
+# endpoint that met the margin falls below it, and the other check stays above its floor at every corner.
 
 proc vt_twin {master step} {
   global dont_use_cells
@@ -27,10 +30,10 @@ proc vt_twin {master step} {
   return $twin
 }
 
-# endpoints below a hold slack (ps) at any corner, with their worst slack
-proc hold_misses {limit} {
+# endpoints below a slack (ps) at any corner, with their worst slack; delay is min (hold) or max (setup)
+proc slack_misses {delay limit} {
   set misses {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max [sta::time_sta_ui [expr {$limit * 1e-12}]]] {
     set name [get_full_name [[$path_end path] pin]]
     set slack [expr {[$path_end slack] * 1e12}]
@@ -41,8 +44,8 @@ proc hold_misses {limit} {
   return $misses
 }
 
-# how far the endpoints fall short of a hold slack (ps), in total
-proc hold_total {misses limit} {
+# how far the endpoints fall short of a slack (ps), in total
+proc shortfall {misses limit} {
   set total 0.0
   dict for {name slack} $misses {
     set total [expr {$total + min($slack - $limit, 0.0)}]
@@ -50,10 +53,10 @@ proc hold_total {misses limit} {
   return $total
 }
 
-proc setup_by_corner {} {
+proc worst_by_corner {delay} {
   set slacks {}
   foreach corner [sta::scenes] {
-    dict set slacks $corner [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}]
+    dict set slacks $corner [expr {[sta::worst_slack_scene [sta::find_scene $corner] $delay] * 1e12}]
   }
   return $slacks
 }
@@ -76,31 +79,37 @@ proc path_drivers {path} {
   return [list $clock $data]
 }
 
-# swaps to try on the missing paths, nearest the registers first, as {instance twin}
+# swaps to try on the paths below the limit, nearest the registers first, as {instance twin}
 # The pins are read before any cell changes, since a timing update frees the paths.
-proc hold_candidates {count limit} {
+proc vt_candidates {delay count limit} {
   set block [ord::get_db_block]
   set candidates {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 \
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
       -slack_max [sta::time_sta_ui [expr {$limit * 1e-12}]]] {
     lassign [path_drivers [$path_end path]] launch_clock data
-    set capture_clock {}
-    set target [$path_end target_clk_path]
-    if {$target ne "NULL"} {
-      lassign [path_drivers $target] capture_clock
-    }
     set moves {}
-    foreach name $data {
-      lappend moves $name 1
-    }
-    foreach name $launch_clock {
-      if {$name ni $capture_clock} {
+    if {$delay eq "max"} {
+      foreach name $data {
+        lappend moves $name -1
+      }
+    } else {
+      set capture_clock {}
+      set target [$path_end target_clk_path]
+      if {$target ne "NULL"} {
+        lassign [path_drivers $target] capture_clock
+      }
+      foreach name $data {
         lappend moves $name 1
       }
-    }
-    foreach name $capture_clock {
-      if {$name ni $launch_clock} {
-        lappend moves $name -1
+      foreach name $launch_clock {
+        if {$name ni $capture_clock} {
+          lappend moves $name 1
+        }
+      }
+      foreach name $capture_clock {
+        if {$name ni $launch_clock} {
+          lappend moves $name -1
+        }
       }
     }
     foreach {name step} $moves {
@@ -114,34 +123,36 @@ proc hold_candidates {count limit} {
   return $candidates
 }
 
-# endpoints below the hold margin (ps) come up to it with at most max_swaps swaps
-proc hold_in_place {max_swaps margin setup_floor} {
+# endpoints below the margin (ps) come up to it with at most max_swaps swaps
+proc vt_in_place {delay max_swaps margin floor} {
   set block [ord::get_db_block]
   set db [ord::get_db]
+  set check [dict get {min hold max setup} $delay]
+  set other [dict get {min max max min} $delay]
   set swaps 0
   set tried {}
-  set misses [hold_misses $margin]
-  utl::info FLW 147 [format "hold in place: %d endpoints below %.1f ps of hold slack, %.1f ps short in total" \
-    [dict size $misses] $margin [hold_total $misses $margin]]
+  set misses [slack_misses $delay $margin]
+  utl::info FLW 147 [format "%s in place: %d endpoints below %.1f ps, %.1f ps short in total" $check \
+    [dict size $misses] $margin [shortfall $misses $margin]]
   while {$swaps < $max_swaps && [dict size $misses]} {
     set kept 0
-    foreach candidate [hold_candidates 20 $margin] {
+    foreach candidate [vt_candidates $delay 20 $margin] {
       if {$candidate in $tried} continue
       lappend tried $candidate
       lassign $candidate name twin
       set inst [$block findInst $name]
       set master [[$inst getMaster] getName]
-      set setup [setup_by_corner]
+      set before [worst_by_corner $other]
       $inst swapMaster [$db findMaster $twin]
-      set after [hold_misses $margin]
-      set good [expr {[hold_total $after $margin] > [hold_total $misses $margin] + 0.05}]
+      set after [slack_misses $delay $margin]
+      set good [expr {[shortfall $after $margin] > [shortfall $misses $margin] + 0.05}]
       dict for {endpoint slack} $after {
         if {![dict exists $misses $endpoint]} {
           set good 0
         }
       }
-      dict for {corner slack} [setup_by_corner] {
-        if {$slack < min([dict get $setup $corner], $setup_floor)} {
+      dict for {corner slack} [worst_by_corner $other] {
+        if {$slack < min([dict get $before $corner], $floor)} {
           set good 0
         }
       }
@@ -149,8 +160,8 @@ proc hold_in_place {max_swaps margin setup_floor} {
         $inst swapMaster [$db findMaster $master]
         continue
       }
-      utl::info FLW 148 [format "hold in place: %s %s -> %s, %d endpoints below the margin, %.1f ps short" $name \
-        $master $twin [dict size $after] [hold_total $after $margin]]
+      utl::info FLW 148 [format "%s in place: %s %s -> %s, %d endpoints below the margin, %.1f ps short" $check \
+        $name $master $twin [dict size $after] [shortfall $after $margin]]
       set misses $after
       incr swaps
       set kept 1
@@ -158,7 +169,15 @@ proc hold_in_place {max_swaps margin setup_floor} {
     }
     if {!$kept} break
   }
-  utl::info FLW 149 [format "hold in place: %d swaps, %d endpoints still below the margin, %.1f ps short" $swaps \
-    [dict size $misses] [hold_total $misses $margin]]
+  utl::info FLW 149 [format "%s in place: %d swaps, %d endpoints still below the margin, %.1f ps short" $check $swaps \
+    [dict size $misses] [shortfall $misses $margin]]
   return $swaps
+}
+
+proc hold_in_place {max_swaps margin setup_floor} {
+  return [vt_in_place min $max_swaps $margin $setup_floor]
+}
+
+proc setup_in_place {max_swaps margin hold_floor} {
+  return [vt_in_place max $max_swaps $margin $hold_floor]
 }

@@ -113,6 +113,6 @@ set ::env(GDS_ALLOW_EMPTY) {fake.*}
 # its constraints before the wires; read in sign-off's order, both gave +2.2 ps on the fourth tree's final database.
 # The ECO therefore repairs hold to 1 ps.
 set eco_hold_margin 1
-# Vt twins at most, for hold in place. On the fifth tree's final database 7 swaps of clock buffers took the three
-# hold misses at FF (-13.4 ps in total) to -0.04 ps, with setup unchanged.
-set eco_hold_swaps 40
+# Vt twins at most for each repair in place. On the fifth tree's final database 9 clock buffer twins took the three
+# hold misses at FF (-16.7 ps short of the margin in total) to +1.4 ps, with setup unchanged (runs 016).
+set eco_vt_swaps 40
