@@ -107,10 +107,13 @@ missing database and on a log without the summary line.
 Results
 =======
 
-The tables below were written by ``make vt-leakage`` from the tile's
-signed-off databases (run 005) and from the routed and final databases of the
-top's third route (run 011). The top's figures, and with them the whole
-engine's, will be replaced by those of the next whole run.
+The tables below were written by ``make vt-leakage`` in runs 016 from the
+tile's databases of its rebuild in runs 014 (``07_route`` before recovery,
+``08_final``, its signed-off stage, after it) and from the top's fifth tree
+(``07_route`` before, ``09_eco``, its signed-off stage, after). The top's
+after state therefore includes the ECO stage's 12 Vt twins (9 clock buffers
+for hold and 3 data cells for setup), which the final stage's log does not
+see.
 
 .. list-table:: Standard cells by threshold flavor
    :header-rows: 1
@@ -123,40 +126,40 @@ engine's, will be replaced by those of the next whole run.
      - cells
    * - kpc_tile
      - before
-     - 26,721 (93.3%)
+     - 26,717 (93.3%)
      - 1,034 (3.6%)
      - 894 (3.1%)
-     - 28,649
+     - 28,645
    * - kpc_tile
      - after
-     - 27,565 (96.2%)
-     - 397 (1.4%)
-     - 687 (2.4%)
-     - 28,649
+     - 27,552 (96.2%)
+     - 404 (1.4%)
+     - 689 (2.4%)
+     - 28,645
    * - kpc_engine
      - before
-     - 32,498 (82.2%)
-     - 5,504 (13.9%)
-     - 1,515 (3.8%)
-     - 39,517
+     - 29,453 (78.0%)
+     - 6,840 (18.1%)
+     - 1,466 (3.9%)
+     - 37,759
    * - kpc_engine
      - after
-     - 36,470 (92.3%)
-     - 1,869 (4.7%)
-     - 1,178 (3.0%)
-     - 39,517
+     - 33,578 (88.9%)
+     - 3,094 (8.2%)
+     - 1,087 (2.9%)
+     - 37,759
    * - whole engine
      - before
-     - 246,266 (91.6%)
-     - 13,776 (5.1%)
-     - 8,667 (3.2%)
-     - 268,709
+     - 243,189 (91.1%)
+     - 15,112 (5.7%)
+     - 8,618 (3.2%)
+     - 266,919
    * - whole engine
      - after
-     - 256,990 (95.6%)
-     - 5,045 (1.9%)
-     - 6,674 (2.5%)
-     - 268,709
+     - 253,994 (95.2%)
+     - 6,326 (2.4%)
+     - 6,599 (2.5%)
+     - 266,919
 
 .. list-table:: Leakage at TT (uW) and worst slack (ps)
    :header-rows: 1
@@ -178,59 +181,59 @@ engine's, will be replaced by those of the next whole run.
      - 12.92
      - 16.96
      - none
-     - 33.5
+     - 29.9
      - 0.0
-     - 6.8
+     - 5.9
    * - kpc_tile
      - after
      - 3.05
-     - 0.45
-     - 10.66
-     - 14.16
+     - 0.46
+     - 10.63
+     - 14.14
      - none
-     - 10.5
+     - 11.2
      - 0.0
-     - 6.8
+     - 5.9
    * - kpc_engine
      - before
-     - 3.91
-     - 12.06
-     - 22.54
-     - 38.51
+     - 3.87
+     - 17.00
+     - 19.90
+     - 40.78
      - 2191.30 (17)
-     - -34.2
-     - -142.6
-     - -17.8
+     - 2.9
+     - 0.0
+     - -7.6
    * - kpc_engine
      - after
-     - 4.37
-     - 8.02
-     - 17.54
-     - 29.94
+     - 4.34
+     - 12.82
+     - 16.12
+     - 33.28
      - 2191.30 (17)
-     - -34.2
-     - -794.1
-     - -17.7
+     - 4.8
+     - 0.0
+     - 1.4
    * - whole engine
      - before
-     - 27.65
-     - 20.65
-     - 125.92
-     - 174.22
+     - 27.61
+     - 25.60
+     - 123.29
+     - 176.49
      - 2191.30 (17)
-     - -34.2
-     - -142.6
-     - -17.8
+     - 2.9
+     - 0.0
+     - -7.6
    * - whole engine
      - after
-     - 28.80
-     - 11.59
-     - 102.86
-     - 143.25
+     - 28.76
+     - 16.47
+     - 101.14
+     - 146.37
      - 2191.30 (17)
-     - -34.2
-     - -794.1
-     - -17.7
+     - 4.8
+     - 0.0
+     - 1.4
 
 .. list-table:: Vt recovery in the final stage's log
    :header-rows: 1
@@ -240,13 +243,13 @@ engine's, will be replaced by those of the next whole run.
      - setup slack at the end (ps)
      - leakage at TT with SRAM macros (uW)
    * - kpc_tile
-     - 844 of 1,928
-     - 10.5
-     - 16.90 to 14.10
+     - 835 of 1,928
+     - 11.1
+     - 16.90 to 14.08
    * - kpc_engine
-     - 3,972 of 5,486
-     - -34.2
-     - 2228.94 to 2220.25
+     - 4,121 of 5,660
+     - 2.9
+     - 2231.48 to 2223.80
 
 .. list-table:: LVT / SLVT cells left after recovery, by reason (SS)
    :header-rows: 1
@@ -256,30 +259,30 @@ engine's, will be replaced by those of the next whole run.
      - kpc_engine
    * - drives a clock net
      - 0 / 0
-     - 1,497 / 2
+     - 2,636 / 3
    * - no RVT twin
      - 0 / 0
      - 0 / 0
    * - slack at or below the margin
      - 0 / 0
-     - 122 / 368
-   * - its RVT twin breaks the margin
-     - 28 / 126
-     - 40 / 492
-   * - given back with a path below the limit
-     - 192 / 281
      - 0 / 0
+   * - its RVT twin breaks the margin
+     - 31 / 126
+     - 69 / 695
+   * - given back with a path below the limit
+     - 179 / 283
+     - 198 / 204
    * - stays on RVT in a further pass
-     - 177 / 280
-     - 210 / 316
+     - 194 / 280
+     - 191 / 185
    * - left in total
-     - 397 / 687
-     - 1,869 / 1,178
+     - 404 / 689
+     - 3,094 / 1,087
    * - setup at SS after a further pass (ps)
      - 10.2
-     - -34.2
+     - 4.8
 
-After recovery 31 endpoints of kpc_tile end below 25.0 ps at SS, and 24 of them have LVT or SLVT data cells on their worst path. After recovery 148 endpoints of kpc_engine end below 25.0 ps at SS, and 115 of them have LVT or SLVT data cells on their worst path.
+After recovery 27 endpoints of kpc_tile end below 25.0 ps at SS, and 19 of them have LVT or SLVT data cells on their worst path. After recovery 171 endpoints of kpc_engine end below 25.0 ps at SS, and 42 of them have LVT or SLVT data cells on their worst path.
 
 .. list-table:: Worst endpoints with LVT or SLVT cells after recovery (SS)
    :header-rows: 1
@@ -289,116 +292,122 @@ After recovery 31 endpoints of kpc_tile end below 25.0 ps at SS, and 24 of them 
      - slack (ps)
      - LVT and SLVT data cells on the path
    * - kpc_tile
-     - ``drain.partial[504]_reg/D``
-     - 10.5
-     - 1
-   * - kpc_tile
-     - ``matrix.requantized[175]_reg/D``
-     - 11.0
-     - 1
-   * - kpc_tile
-     - ``drain.partial[152]_reg/D``
-     - 11.3
-     - 1
+     - ``drain.partial[592]_reg/D``
+     - 11.2
+     - 3
    * - kpc_tile
      - ``drain.partial[524]_reg/D``
-     - 12.7
+     - 12.3
      - 2
    * - kpc_tile
-     - ``matrix.requantized[47]_reg/D``
-     - 13.4
-     - 1
+     - ``drain.partial[240]_reg/D``
+     - 12.7
+     - 3
    * - kpc_tile
      - ``drain.partial[172]_reg/D``
-     - 13.9
+     - 13.0
      - 2
    * - kpc_tile
      - ``drain.partial[483]_reg/D``
-     - 14.0
-     - 2
-   * - kpc_tile
-     - ``drain.partial[131]_reg/D``
-     - 17.8
+     - 14.2
      - 2
    * - kpc_tile
      - ``drain.partial[461]_reg/D``
-     - 17.8
+     - 14.8
      - 4
    * - kpc_tile
-     - ``drain.partial[372]_reg/D``
-     - 18.9
+     - ``drain.partial[61]_reg/D``
+     - 16.2
      - 1
+   * - kpc_tile
+     - ``drain.partial[413]_reg/D``
+     - 16.3
+     - 1
+   * - kpc_tile
+     - ``matrix.requantized[239]_reg/D``
+     - 17.5
+     - 3
+   * - kpc_tile
+     - ``drain.partial[131]_reg/D``
+     - 17.6
+     - 2
    * - kpc_engine
-     - ``u_regfile.kernel_point[4].xy_gate.gate_cell_copy1/ENA``
-     - -34.2
+     - ``u_regfile.table_row[1].word_gate.gate_cell_copy7/ENA``
+     - 5.1
      - 3
    * - kpc_engine
      - ``u_correlate.kernel_point[1].index[5]_reg/D``
-     - -32.2
-     - 7
+     - 6.4
+     - 6
    * - kpc_engine
-     - ``u_correlate.kernel_point[0].index[3]_reg/D``
-     - -32.2
+     - ``u_regfile.table_row[14].word_gate.gate_cell_copy7/ENA``
+     - 6.5
      - 3
+   * - kpc_engine
+     - ``u_reduce.column_adder[1].sum[20]_reg/D``
+     - 7.2
+     - 10
+   * - kpc_engine
+     - ``u_correlate.kernel_point[1].first_row[20]_reg/D``
+     - 7.6
+     - 1
+   * - kpc_engine
+     - ``u_correlate.kernel_point[0].first_row[12]_reg/D``
+     - 7.9
+     - 1
    * - kpc_engine
      - ``u_correlate.kernel_point[0].index[4]_reg/D``
-     - -31.1
+     - 9.9
+     - 8
+   * - kpc_engine
+     - ``u_correlate.kernel_point[1].coordinate_axis[0].value[4]_reg/D``
+     - 11.7
+     - 17
+   * - kpc_engine
+     - ``u_reduce.column_adder[2].sum[22]_reg/D``
+     - 11.8
+     - 14
+   * - kpc_engine
+     - ``u_correlate.kernel_point[0].index[3]_reg/D``
+     - 12.1
      - 11
-   * - kpc_engine
-     - ``u_regfile.table_row[14].word_gate.gate_cell_copy1/ENA``
-     - -30.5
-     - 3
-   * - kpc_engine
-     - ``u_correlate.kernel_point[0].index[2]_reg/D``
-     - -30.1
-     - 7
-   * - kpc_engine
-     - ``u_regfile.kernel_point[7].xy_gate.gate_cell_copy1/ENA``
-     - -27.1
-     - 3
-   * - kpc_engine
-     - ``u_reduce.column_adder[1].sum[22]_reg/D``
-     - -25.0
-     - 13
-   * - kpc_engine
-     - ``u_reduce.column_adder[1].sum[17]_reg/D``
-     - -24.8
-     - 12
-   * - kpc_engine
-     - ``u_correlate.kernel_point[1].coordinate_axis[0].value[13]_reg/D``
-     - -23.3
-     - 3
 
 Tile
 ----
 
 The recovery lowers the tile's standard cell leakage at TT from 16.96 to
-14.16 uW and its setup slack at SS from 33.5 to 10.5 ps, and leaves hold at FF
-unchanged. The SLVT cells, 2.4% of the cells after recovery, still carry
-10.66 uW, three quarters of the leakage.
+14.14 uW and its setup slack at SS from 29.9 to 11.2 ps, and leaves hold at FF
+unchanged (+5.9 ps). The SLVT cells, 2.4% of the cells after recovery, still
+carry 10.63 uW, three quarters of the leakage.
 
-None of the 1,084 cells left on LVT and SLVT lies on a path at or below the
-margin. Of these, 154 are refused by their own or their drivers' paths, and
-473 pass alone but are given back with paths that the swaps break together.
-The other 457 (177 LVT and 280 SLVT) stay on RVT in a further pass, which
+None of the 1,093 cells left on LVT and SLVT lies on a path at or below the
+margin. Of these, 157 are refused by their own or their drivers' paths, and
+462 pass alone but are given back with paths that the swaps break together.
+The other 474 (194 LVT and 280 SLVT) stay on RVT in a further pass, which
 ends at 10.2 ps. The recovery tries cells one at a time only among those with
 150 ps of slack or less. The cells that it swaps in one step and then gives
 back are not tried again, so a second pass over the cells left would lower
-the leakage further.
+the leakage further. The recovery stops on the drain's partial sums
+(``drain.partial[592]_reg``, 11.2 ps with 3 LVT or SLVT cells on its path).
 
 Top
 ---
 
-At the top the recovery lowers the standard cell leakage at TT from 38.51 to
-29.94 uW, next to 2,191.3 uW in the SRAM macros. The routed database already
-misses setup by 34.2 ps at SS, and the recovery takes that slack as its limit
-in place of the 10 ps margin. The worst slack stays at -34.2 ps, but other
-paths may fall to it, and the total negative slack at SS grows from -142.6 to
--794.1 ps. The endpoints below 25 ps of slack number 36 before recovery and
-148 after.
+At the top the recovery lowers the standard cell leakage at TT from 40.78 to
+33.28 uW, next to 2,191.3 uW in the SRAM macros. The routed database meets
+setup at SS by 2.9 ps, under the 10 ps margin, so the recovery takes that
+slack as its limit. The ECO stage's twins then bring setup to +4.8 ps in this
+reading (+5.1 ps in the flow's own report, which reads the flow's constraints)
+and hold at FF from -7.6 ps on the routed database to +1.4 ps. After recovery
+171 endpoints end below 25 ps at SS.
 
-Of the 3,047 cells left on LVT and SLVT, 1,499 drive clock nets (1,497 of
-them LVT cells of the clock tree), and 490 lie on paths at or below the margin.
-Another 532 are refused by their own or their drivers' paths, and a further
-pass would keep the remaining 526 on RVT with the worst slack still at
--34.2 ps.
+Of the 4,181 cells left on LVT and SLVT, 2,639 drive clock nets (2,636 of
+them LVT cells of the clock tree). Another 764 are refused by their own or
+their drivers' paths, 402 are given back with paths that the swaps break
+together, and a further pass would keep the remaining 376 on RVT with the
+worst slack still at 4.8 ps. The recovery stops on the register file's clock
+gate enables (``u_regfile.table_row[1].word_gate.gate_cell_copy7/ENA``,
+5.1 ps), the correlation unit's kernel point registers
+(``u_correlate.kernel_point[1].index[5]_reg``, 6.4 ps, and the ``first_row``
+registers at 7.6 and 7.9 ps) and the reduction's column sums
+(``u_reduce.column_adder[1].sum[20]_reg``, 7.2 ps).
