@@ -7,8 +7,8 @@ Integration notes
 of the hardened tile ``kpc_tile`` and 17 SRAM macros. The NPU places two
 instances of the block, and they share no signal. The ports and registers are
 specified in :doc:`interface` and the architecture in :doc:`plan`. Layout
-figures are taken from the top's third route (run 011) and the tile's
-sign-off run (run 005).
+figures are taken from the top's signed-off database, the ECO database of its
+fifth tree (runs 016), and from the tile's rebuild (runs 014).
 
 .. list-table::
    :header-rows: 1
@@ -107,13 +107,13 @@ bumps are outside this budget.
      - run 005
    * - top
      - 2.4%
-     - 2.198% on ``VDD``, 1.841% on ``VSS``
-     - run 011
+     - 1.762% on the worse rail
+     - runs 016
 
 In the top's analysis each memory draws the power of its Liberty view plus the
 requirements' figure at full rate, 1.2 mW for a 256x128 memory and 0.6 mW for
 a 128x64 register file, so the top's drop is pessimistic. The engine draws
-186.6 mW on the bench workload at TT (run 011).
+106.8 mW on the bench workload at TT (runs 016).
 
 Clocks and port timing
 ======================
@@ -143,10 +143,11 @@ Insertion delay
 
 The insertion delay below runs from the clock pin to the clock pins of the
 registers, the SRAM macros and the tiles, on the rising edge. It was measured
-on the final database of run 011 with its parasitics, and on the tile's
-sign-off database for the tile's own tree, with one corner loaded in each
-session and without the on-chip variation derate of the constraints (``make
-clock-latency``). Each entry gives the minimum, mean and maximum in ps.
+on the top's signed-off database (``09_eco`` of the fifth tree, runs 016) with
+its parasitics, and on the tile's signed-off database (runs 014) for the
+tile's own tree, with one corner loaded in each session and without the
+on-chip variation derate of the constraints (``make clock-latency``). Each
+entry gives the minimum, mean and maximum in ps.
 
 .. list-table::
    :header-rows: 1
@@ -158,38 +159,38 @@ clock-latency``). Each entry gives the minimum, mean and maximum in ps.
      - FF
    * - top registers on ``clk``
      - 5,508
-     - 436.7, 523.8, 595.6
-     - 329.4, 391.4, 454.0
-     - 268.9, 316.9, 374.1
+     - 459.7, 526.0, 573.6
+     - 343.1, 391.0, 430.2
+     - 277.4, 315.0, 354.8
    * - ``fakeram_256x128`` (``clk``)
      - 8
-     - 455.3, 494.7, 512.2
-     - 342.4, 368.5, 382.9
-     - 276.5, 297.8, 310.9
+     - 459.3, 493.7, 508.0
+     - 345.4, 368.4, 378.6
+     - 279.6, 297.6, 305.9
    * - ``fakeregfile_128x64`` (``rclk``, ``wclk``)
      - 18
-     - 453.6, 503.2, 520.5
-     - 340.4, 375.9, 390.7
-     - 276.9, 305.2, 319.2
+     - 451.2, 487.4, 515.5
+     - 335.8, 362.4, 380.9
+     - 271.2, 291.8, 306.0
    * - tile ``clk`` pins
      - 8
-     - 294.1, 323.9, 334.1
-     - 215.2, 239.9, 249.0
-     - 171.3, 193.0, 201.6
+     - 300.6, 330.5, 342.7
+     - 221.6, 245.7, 255.7
+     - 176.7, 198.2, 209.7
    * - inside the tile, from its ``clk`` pin to its registers
      - 3,301
-     - 227.0, 258.3, 274.6
-     - 158.8, 181.0, 191.4
-     - 120.2, 137.1, 144.9
+     - 226.8, 258.3, 274.4
+     - 158.7, 180.9, 191.3
+     - 120.1, 137.0, 144.7
    * - top registers on ``cfg_clk``
      - 89
-     - 132.4, 151.4, 154.5
-     - 96.7, 108.3, 110.5
-     - 77.1, 84.9, 86.6
+     - 131.3, 196.1, 205.6
+     - 96.0, 138.3, 144.7
+     - 76.6, 106.5, 111.2
 
 The delay to a tile pin and the tile's own tree add, so at SS the tiles'
-registers receive ``clk`` about 521 to 609 ps after the pin, and the top's
-registers 437 to 596 ps after it.
+registers receive ``clk`` about 527 to 617 ps after the pin, and the top's
+registers 460 to 574 ps after it.
 
 Port budgets
 ------------
@@ -197,7 +198,7 @@ Port budgets
 Each port budget is counted from the mean arrival of its clock at the top's
 registers, not from the clock pin. The budgets therefore assume that the NPU's
 flip-flops on each interface receive the clock at that mean, which is about
-524 ps after the ``clk`` pin at SS in run 011. The time left inside the block
+526 ps after the ``clk`` pin at SS in runs 016. The time left inside the block
 is the period less the budget and the 28 ps of setup uncertainty, before the
 setup time.
 
@@ -370,8 +371,9 @@ inverted, and a chain of even length delivers them as shifted in.
      - inverted
 
 The lengths are those reported by the scan stitch of both levels and traced
-through the final netlists of run 011 and the tile. The scan shift check
-passes through all nine chains and 32,005 flip-flops of run 011.
+through the signed-off netlists of the top (runs 016) and the tile (runs 014).
+The scan shift check passes through all nine chains and 32,005 flip-flops of
+the top's ECO database (runs 016).
 
 Registers
 =========
@@ -433,53 +435,24 @@ The threshold mix and the leakage of both levels are given in :doc:`leakage`.
 Known misses
 ============
 
-The top is not signed off. The whole sign-off run of its third route (run 011)
-ends in SIGNOFF FAIL, open on slack, clocks and electrical, and the pending
-list of the sign-off holds each miss below with its figure. The tile is
-signed off (run 005).
+The top is not yet signed off. The whole sign-off run of its fifth tree's ECO
+database (runs 016) passed every check but ``levels``, which failed because the
+run's checkout pointed at a partial run of the tile; with the tile's whole run
+in place ``levels`` passes, but a whole run so set up has not been made. Setup
+is +4.8 ps at SS and hold +1.4 ps at FF, and every own check passes. The tile
+is signed off (runs 014). The sign-off's pending list holds only the
+weaknesses below.
 
-.. list-table::
-   :header-rows: 1
-
-   * - miss
-     - figure
-     - run
-   * - setup at SS
-     - -34.2 ps on 54 of 15,205 endpoints, from the reset term into the
-       enables of the register file's clock gate copies, and in the
-       correlation unit, whose capturing clock arrives 70 ps early
-     - run 011
-   * - output setup at SS
-     - -24.4 ps at ``nbr_ready``
-     - run 011
-   * - hold
-     - -17.7 ps at FF on 3 endpoints in both modes, -2.0 ps at TT on 2
-     - run 011
-   * - clock slew at TT
-     - 101.6 ps against 60 ps on 15 of 5,597 register clock pins, each far
-       from the rest of its clock gate copy's group
-     - run 011
-   * - port register skew at SS
-     - 52.7 ps against 46.9 ps on 16 of 477 port registers
-     - run 011
-   * - signal slew
-     - over 320 ps at 55 pins at SS, 7 at TT and 6 at FF
-     - run 011
-   * - flat timing with the eight tiles
-     - the same setup and hold misses, and no tile path worse than the
-       top's own
-     - run 011
-
-The fourth route, from the tree stage that splits gate copies by spread, was
-stopped in its detailed route and has no routed database (run 012). The
-scripts of the next rebuild, which address the misses above at their causes,
-are tried through global routing only (run 012).
+The signed-off top database was built in stages from snapshots of the flow
+(tree stage of 8eccc56, global route of f5f65ee, detailed route of b4a9120,
+ECO of 21408aa) on a placement made before the stages read their wires ahead
+of their constraints. A rebuild from the present scripts places the top
+differently, and that tree has not been routed or signed off (runs 016). The
+whole flow does not yet fit in one six-hour run: the top's detailed route
+alone takes about four and a half hours.
 
 The following weaknesses also stand.
 
-* In the layouts of run 011, ``clk`` and ``rst_n`` are placed centered on the
-  north edge, so half of each pin shape lies 0.240 um outside the die (see
-  `Pins`_). The pin script of the next rebuild places them inside the die.
 * The path for fewer than 16 lanes is not written. ``LANES`` sizes the lanes,
   and any value other than 16 stops elaboration.
 * Two mutants survive that no legal input can reach. One inverts a feature

@@ -326,5 +326,50 @@ is linked from the first column.
      - -
      - -
      - 5245.8
+   * - :doc:`016-engine-hold-in-place-signoff`, density 0.45 detailed route, stopped at 60% of the second pass
+     - kpc_engine
+     - 07_route stopped in its second pass (figures of 07_global)
+     - -8.1
+     - -29.6
+     - 7.5
+     - 0
+     - 5,879 markers at 60% of the second pass
+     - 6105.9
+   * - :doc:`016-engine-hold-in-place-signoff`, fifth tree's ECO with the resizer's Vt move (b8c3d14), layout with 6 open nets
+     - kpc_engine
+     - 09_eco, sign-off stopped before its layout checks
+     - 5.5
+     - 0
+     - 1.4
+     - 0
+     - 6 nets without wires
+     - 6045.1
+   * - :doc:`016-engine-hold-in-place-signoff`, fifth tree's ECO, hold and setup in place (21408aa)
+     - kpc_engine
+     - 09_eco
+     - 5.1
+     - 0
+     - 1.4
+     - 0
+     - 0
+     - 6045.1
+   * - :doc:`016-engine-hold-in-place-signoff`, the present flow (f95c83c) from RTL through global route
+     - kpc_engine
+     - 07_global, after the hold and slew rounds
+     - -22.7
+     - -22.7
+     - 5.7
+     - 0
+     - -
+     - 6069.6
+   * - :doc:`016-engine-hold-in-place-signoff`, fifth tree's ECO, whole sign-off run (SIGNOFF FAIL on levels only: the tile's own run was a partial one)
+     - kpc_engine
+     - 09_eco, sign-off
+     - 4.8
+     - 0
+     - 1.4
+     - 0
+     - 0
+     - 5582.8
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

@@ -8,80 +8,88 @@ per-layer weight set and returns 32 INT32 channels, one point every 256 cycles.
 The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
 (8 input channels and 16 matrix lanes each) and 17 SRAM macros.
 
-**The engine is not signed off.** The tile gives SIGNOFF PASS. The top's
-latest whole sign-off run (its third route) gives SIGNOFF FAIL on slack, clock
-slew and port skew, and signal slew; each miss is listed below with its figure
-and cause. On the top's fifth tree, routed since, sign-off's timing, clock
-and electrical groups pass everything but hold at FF, which misses by 7.9 ps
-on three endpoints (runs/015-engine-fifth-tree-routed.rst).
+**The top is not yet signed off; the tile is.** The tile gives SIGNOFF PASS
+(runs/014-engine-eco-routed.rst). The top's fifth tree, carried through the
+ECO stage by Vt twins alone, passed 28 checks of its whole sign-off run
+(runs/016-engine-hold-in-place-signoff.rst, ECO of commit 21408aa, 117 min),
+among them setup (+4.8 ps at SS), hold (+1.4 ps at FF), clocks, every
+electrical limit, DRC, LVS and IR drop, and every own check passes on the same
+database. The run ends in SIGNOFF FAIL on `levels` alone: the scratch checkout
+it ran in pointed the tile's sign-off folder at a partial run of the tile, not
+at its whole passing run. With that run in place, `levels` passes. A whole run
+so set up, and `make signoff` from a clean clone (about eight hours, and it
+would build a new top tree from the present scripts), have not run.
 
 ![routed top level](doc/images/kpc_engine_final.png)
 
 The routed top of the fifth tree's final database
 (runs/015-engine-fifth-tree-routed.rst), drawn by `make pictures` from a
-scratch checkout whose top database pointed at it: tiles light blue in two
-rows of four, SRAM macros orange and upright in the spine, registers dark
-blue, clock cells red, hold buffers green, other cells grey, and the M8 and M9
-supply straps as thin purple lines. The register file fills the channels at
-the centre and the result buffer the block east of `u_weight7`, where the
-router left most of its markers.
+scratch checkout whose top database pointed at it; its ECO database, judged
+in runs 016, differs only in 12 cells swapped to their Vt twins in place.
+Tiles light blue in two rows of four, SRAM macros orange and upright in the
+spine, registers dark blue, clock cells red, hold buffers green, other cells
+grey, and the M8 and M9 supply straps as thin purple lines. The register file
+fills the channels at the centre and the result buffer the block east of
+`u_weight7`, where the router left most of its markers.
 
 ## Targets and results
 
-The tile's figures come from its whole sign-off run on the present limits
-and scripts (the tile rebuilt at commit f5f65ee, runs/014-engine-eco-routed.rst), which passed, the top's from its whole sign-off run of the third route at
-commit 7cc0275 (runs/011-engine-third-route.rst), which was judged on the limits
-before RTL freeze (IR drop 2.2% at the top). Figures that rest on the SRAM
+The tile's figures come from its whole sign-off run on the present limits and
+scripts (the tile rebuilt at commit f5f65ee, runs/014-engine-eco-routed.rst),
+which passed. The top's come from the whole sign-off run of the fifth tree's
+ECO database, made by the ECO stage of commit 21408aa
+(runs/016-engine-hold-in-place-signoff.rst). Figures that rest on the SRAM
 macros use the kit's typical-only views with a 10% derate and are estimates.
 
-| target | specification | tile | top | 
+| target | specification | tile | top |
 |---|---|---|---|
-| setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps clock | +11.1 ps | -34.2 ps (open) |
-| hold at FF | 8 ps uncertainty | +5.9 ps | -17.7 ps (open) |
-| clock slew at TT | 60 ps | pass | 101.6 ps on 15 pins (open) |
-| port-register skew | 46.9 ps of the mean | pass | 52.7 ps on 16 of 477 (open) |
-| signal slew | Liberty limits | pass | 55 pins over 320 ps at SS (open) |
+| setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps clock | +11.1 ps | +4.8 ps |
+| hold at FF | 8 ps uncertainty | +5.9 ps | +1.4 ps |
+| clock slew at TT | 60 ps | pass | pass (worst 37.8 ps) |
+| port-register skew | 46.9 ps of the mean | pass | pass |
+| signal slew, capacitance, fanout | Liberty limits | pass | pass (13 of 13 items) |
 | throughput | one point in 256 cycles | 256 cycles per point, 16 lanes | |
 | lanes | 12 to 16 | 16 | |
-| cells | tile about 27,000, top about 17,000 (23,000 planned at RTL freeze) | 26,093 synthesized, 28,645 routed | 22,996 at first synthesis, 23,175 in the routed netlist, 39,517 routed |
-| whole engine | about 233,000 placed cells and 17 macros | | 268,677 cells routed (8 x 28,645 + 39,517) |
-| utilization | tile 58%, top 52% | 58.5% | 53.5% |
+| cells | tile about 27,000, top about 17,000 (23,000 planned at RTL freeze) | 26,093 synthesized, 28,645 routed | 22,996 at first synthesis, 23,175 in the routed netlist, 37,759 routed |
+| whole engine | about 233,000 placed cells and 17 macros | | 266,919 cells routed (8 x 28,645 + 37,759) |
+| utilization | tile 58%, top 52% | 58.5% | 53.6% |
 | die area | tile at most 6,930 um2, top at most 146,900 um2 | 6,868 um2 | 142,809 um2 |
-| static IR drop | 0.6% in the tile, 2.4% at the top | 0.26% | 2.198% VDD, 1.841% VSS (pessimistic: each memory draws its Liberty power plus the requirements' figure) |
-| Vt mix after route | SLVT at most 25%, RVT at least 35% | RVT 96.2%, SLVT 2.4% | RVT 92.3%, SLVT 3.0% |
-| DRC and LVS | clean | pass | pass |
-| own checks | scan shift, four-state reset, flat timing, utilization, Vt mix | scan 1 of 1 chain; reset check passes | scan 9 of 9 chains; flat func SS -34.2 ps, func FF -17.7 ps (open), shift passes |
+| static IR drop | 0.6% in the tile, 2.4% at the top | 0.26% | 1.762% (pessimistic: each memory draws its Liberty power plus the requirements' figure) |
+| Vt mix after route | SLVT at most 25%, RVT at least 35% | RVT 96.2%, SLVT 2.4% | RVT 88.9%, SLVT 2.9% |
+| DRC and LVS | clean | pass | pass (0 violations), LVS pass |
+| own checks | scan shift, four-state reset, flat timing, utilization, Vt mix | scan 1 of 1 chain; reset check passes | scan 9 of 9 chains, reset check, utilization and Vt mix pass; flat timing passes in both modes at SS and FF (hold +1.4 ps at FF) |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | |
 | coverage | 90% of lines and branches | 100% of lines and branches | |
 
 The top's own logic came out at 22,996 cells at synthesis against the
 requirements' estimate of 17,000, with `LANES` at its maximum. The
 specification (doc/plan.rst, Cell accounting) shows by unit where the cells sit
-and how the count grows to 39,517 when routed, of which 10,666 are hold
-buffers.
+and how the count grows when routed; those figures are of the third route
+(39,517 cells, of which 10,666 hold buffers) and have not been made again for
+the fifth tree (37,759).
 
 ## Vt mix and leakage
 
 Standard cells only (taps, fill and decap left out; the 17 SRAM macros leak
 2,191.3 uW in the kit's typical view, counted apart). Before recovery is the
-routed database, after it the final one: the tile from runs 005, the top from
-runs 011, by `make vt-leakage` (doc/leakage.rst). The top's figures will be
-replaced by the next whole run's. The tile rebuilt in runs 014 has the same
-mix (RVT 96.2%, SLVT 2.4%), 16.90 uW before recovery and 14.08 uW after it, in
-its final stage's own report; the table has not been made again for it.
+routed database, after it the signed-off one: the tile's rebuild of runs 014
+(08_final) and the top's fifth tree (09_eco), by `make vt-leakage` in runs 016
+(doc/leakage.rst). Slack here is read with the `func` constraints and
+propagated clocks in one session a corner.
 
-| level | SLVT before | SLVT after | RVT after | leakage at TT before | after | setup at SS before | after | hold at FF |
-|---|---|---|---|---|---|---|---|---|
-| tile | 3.1% | 2.4% | 96.2% | 16.96 uW | 14.16 uW | +33.5 ps | +10.5 ps | +6.8 ps |
-| top | 3.8% | 3.0% | 92.3% | 38.51 uW | 29.94 uW | -34.2 ps | -34.2 ps | -17.7 ps |
-| whole engine | 3.2% | 2.5% | 95.6% | 174.2 uW | 143.3 uW | | -34.2 ps | -17.7 ps |
+| level | SLVT before | SLVT after | RVT after | leakage at TT before | after | setup at SS before | after | hold at FF before | after |
+|---|---|---|---|---|---|---|---|---|---|
+| tile | 3.1% | 2.4% | 96.2% | 16.96 uW | 14.14 uW | +29.9 ps | +11.2 ps | +5.9 ps | +5.9 ps |
+| top | 3.9% | 2.9% | 88.9% | 40.78 uW | 33.28 uW | +2.9 ps | +4.8 ps | -7.6 ps | +1.4 ps |
+| whole engine | 3.2% | 2.5% | 95.2% | 176.49 uW | 146.37 uW | +2.9 ps | +4.8 ps | -7.6 ps | +1.4 ps |
 
-The recovery keeps the 1,499 top cells that drive clock nets on their flavor,
-since the top's tree is LVT. It left 372 LVT and 1,176 SLVT data cells at the
-top: 490 with slack at or below its 10 ps margin, 532 whose RVT twin would break
-a path, and 526 that a further pass would still swap. The top's worst paths
-(the clock gate enables and the correlation unit) stop it there. In the tile a
-further pass would swap 457 more cells.
+The recovery keeps the 2,639 top cells that drive clock nets on their flavor,
+since the top's tree is LVT. At the top it left 3,094 LVT and 1,087 SLVT cells:
+2,639 on clock nets, 764 whose RVT twin would break a path, 402 given back with
+paths that the swaps broke together, and 376 that a further pass would still
+swap. The register file's clock gate enables (5.1 ps), the correlation unit's
+kernel point registers (6.4 ps) and the reduction's column sums (7.2 ps) stop
+it there. In the tile a further pass would swap 474 more cells.
 
 ## Status
 
@@ -93,85 +101,62 @@ Closed:
 - The specification (doc/), the bit-exact model, the full RTL at mission size
   and the self-checking testbench with its sustained workload.
 - The tile from RTL to GDS through the project's own flow, signed off on the
-  present limits and rebuilt from RTL with the present scripts (wires read
-  before constraints) for a second whole run that passed
-  (runs/014-engine-eco-routed.rst).
-- The top through routing to GDS with no router markers, and in its whole
-  sign-off run the proofs against synthesis and the RTL, every gate-level run,
-  DRC, LVS, power (186.6 mW) and IR drop (runs/011-engine-third-route.rst).
-- Hand-off views (`make views`), built and read back in fresh sessions for
-  the tile and for the third route's top, the Vt and leakage report
-  (`make vt-leakage`) and the integration notes (doc/integration.rst).
+  present limits and rebuilt from RTL with the present scripts for a second
+  whole run that passed (runs/014-engine-eco-routed.rst).
+- The top through routing, its ECO and every check of its whole sign-off run
+  but one (runs/016-engine-hold-in-place-signoff.rst): setup +4.8 ps at SS,
+  hold +1.4 ps at FF, clock slew, port-register skew and every electrical
+  limit, DRC (0 violations), LVS, IR drop 1.762% (pessimistic: each
+  memory draws its Liberty power plus the requirements' figure) and power
+  106.8 mW. It failed `levels` only on its checkout's link to a partial run
+  of the tile; `signoff run --only levels` with the tile's whole run in place
+  passes.
+- Every class of the third route's misses is closed at its cause on the fifth
+  tree: setup at SS (reset copies and an enable gate per clock gate copy,
+  gated branches balanced, ready flip-flops at their pins), clock slew and
+  port-register skew (gate copies split by spread, far sinks buffered, port
+  registers balanced as a group), signal slew (slew repaired to 35% under the
+  limit on global-route wires, and again after the hold rounds), hold at FF
+  (the ECO's repair in place) (runs 013 to 016).
+- The ECO stage (`09_eco`, the top's signed-off stage) repairs hold and setup
+  by Vt twins in place, which keep every wire, and calls the router only for
+  new or resized cells or for nets left without wires. On the fifth tree it
+  took 9 clock buffer twins for hold and 3 data cell twins for setup, routed
+  no net, and took 11.5 min (runs 016).
+- Own checks on the top's ECO database: scan shift through 9 of 9 chains and
+  32,005 flip-flops, the four-state reset check, utilization 53.6%, Vt mix
+  (SLVT 2.9%, RVT 88.9%), and flat timing of the top with its eight tiles in
+  both modes at SS and FF (setup +4.9 ps, hold +1.4 ps) (runs 016).
+- Hand-off views (`make views`) of both levels from their signed-off
+  databases, each read back in a fresh session, the Vt and leakage tables
+  (`make vt-leakage`) and the integration notes (doc/integration.rst), all
+  made again in runs 016 from a scratch checkout whose top database pointed at
+  the fifth tree's ECO database.
 
-Open. The first four items are the misses of the third route's whole run;
-signoff/pending carries the latest figure of each class that still fails
-(hold at FF, from the fifth tree):
-- Setup at SS, -34.2 ps. The reset term of the register file's clock gate
-  enables reaches every gate copy through one AO21x1 at 339 ps of slew, with
-  the gates clocked 158 ps ahead of their registers; a correlation unit
-  register is captured 70 ps ahead of its launch; the `nbr_ready` flip-flop
-  sits 233 um from its west pin (-24.4 ps).
-- Hold at FF, -17.7 ps on three scan inputs, and -2.0 ps at TT. The routed
-  ECO that repairs it (`make kpc_engine-eco`) has not yet run on a routed
-  top; its repair alone, tried on the third route, reached setup +5.1 ps and
-  hold +15.1 ps at FF with 578 cells changed, on extracted wires and with
-  the new nets not yet routed.
-- Clock slew at TT, 101.6 ps on 15 register clock pins far from the rest of
-  their clock gate copy's group, and port-register skew of 52.7 ps. Both pass
-  on the fifth tree's final database (runs 015).
-- Signal slew, 55 pins over 320 ps at SS, most on the enable net above. It
-  passes on the fifth tree's final database (runs 015).
-- The fourth tree of the next rebuild's scripts (enable gate per gate copy,
-  slew repair after copying, gated branches and port registers balanced,
-  ready flip-flops at their pins, a second hold round after the incremental
-  global route) was detailed-routed in 5 h 13 min to 0 markers (runs 013).
-  Sign-off's timing groups on its final database pass hold (+2.2 ps) and
-  port-register skew, and fail setup at SS by 10.9 ps on 10 endpoints
-  (`wgt_valid` into the register file), clock slew at TT on 2 far pins and
-  signal slew on 185 pins at SS.
-- The flow read its port budgets against a different register from
-  sign-off's: the SDC picks the register nearest the mean clock arrival when
-  it is read, and the stages read it before their wires. On that final
-  database the flow's worst input path read -0.8 ps where sign-off reads
-  -10.9 ps. The stages now read their wires first and match sign-off's setup
-  and slew figures (runs/014-engine-eco-routed.rst).
-- The ECO on that database, with the corrected reading, repaired setup to
-  +5.4 ps at SS and hold to +5.1 ps at FF (68 cells), but its detailed route
-  stopped in its third pass with DRT-1231 on a pin of a net it had not
-  touched, after 2 h 17 min, and left no database. The stage's search for the
-  pins of such a stop read the wrong text; it is fixed, and the ECO has not
-  been run again.
-- On global-route wires the pins that sign-off later found over their slew
-  limit read 214 ps or more, and up to 1.5 times as much once extracted. The
-  route stage now repairs slew to 35% under the limit at the top, and once
-  more after the hold rounds. With the far clock sinks buffered (fifth tree),
-  every clock pin was under 60 ps at TT before detailed routing, and the
-  global-route stage ended at -5.9 ps setup at SS and +0.2 ps hold at FF.
-- The fifth tree was detail-routed to 0 markers in 4 h 25 min (seven passes)
-  and carried through its final stage. `signoff run --only
-  slack,clocks,electrical` on that database: setup at SS +2.9 ps, clock slew,
-  port-register skew and every slew, capacitance and fanout limit pass, and
-  hold at FF misses by 7.9 ps on three endpoints in both modes (two SRAM
-  inputs and one weight port input, every cell on them RVT already). The ECO
-  stage repairs them with 5 hold buffers to +1.7 ps, but those need another
-  whole detailed route, which has not run. That database is not the top's
-  signed-off stage, so the rest of sign-off (proofs, DRC, LVS, IR drop, own
-  checks) has not run on it (runs 015).
-- `make signoff` has not yet run from a clean clone, and does not fit in six
-  hours: the top's detailed route takes three to five hours, and every routed
-  ECO another whole route (the ECO's first two passes took 59 min each, as
-  long as the first route's). The router's later passes work where its
-  markers sit, in the channels beside the register file's SRAMs and east of
-  `u_weight7`, which the tree stage's clock gate copies, their small trees
-  and the hold buffers fill from 0.46 to 0.80 of their row area. The
-  placement density is now 0.45 (was 0.60), which leaves those channels at
-  0.58 after global routing with no overflow and every clock pin under 60 ps
-  at TT; that tree has not yet been detail-routed
-  (runs/015-engine-fifth-tree-routed.rst).
-- The ECO stage now repairs setup first by Vt twins in place, which keep
-  every wire, and runs the router only for what needs new or resized cells.
-  On the fourth tree's final database 19 such swaps took setup at SS from
-  -11.2 to +5.4 ps (runs 015).
+Open:
+- The top's whole sign-off run ends in SIGNOFF FAIL on `levels`, as above. A
+  whole run with the tile's passing run under build/signoff/kpc_tile, which
+  `make signoff` arranges, has not been made on this database.
+- `make signoff` has not run from a clean clone, and does not fit in six
+  hours. The top's detailed route takes 4 h 29 min (runs 015), and with the
+  sign-off run (about 1 h 40 min), synthesis to global route (about 1 h 20
+  min) and the tile beside them the whole takes about 8 hours. Three attempts
+  at the route's cause have not cut it: the fourth tree's SRAM clock pins and
+  split gate groups (5 h 13 min, runs 013), the fifth tree's slew repair (4 h
+  29 min, runs 015), and placement density 0.45, whose first pass took 51 min
+  with 10,933 markers against 58 min and 11,346 (runs 016). The markers sit in
+  the channels beside the register file's SRAMs and east of `u_weight7`, which
+  the tree stage's clock gate copies, their small trees and the hold buffers
+  fill from 0.46 to 0.80 of their row area.
+- The signed-off top database was built in stages from snapshots (tree stage
+  of 8eccc56, global route of f5f65ee, detailed route of b4a9120, final stage,
+  ECO of 21408aa) on a placement made before the stages read their wires ahead
+  of their constraints (172ee35). The present flow places the top differently
+  (HPWL 448,523 against 448,740 um; at the end of the global-route stage
+  setup -22.7 ps at SS on one tile scan input against -5.9 ps, hold +5.7
+  against +0.2 ps at FF, runs 016), so a rebuild from this commit gives a new
+  tree that has not been detail-routed or signed off.
+- The top's cell accounting (doc/plan.rst) is of the third route.
 
 Weaknesses that stand:
 - The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
@@ -194,8 +179,8 @@ OpenROAD flow's ASAP7 platform at `$FLOW_HOME/platforms/asap7`, used in place.
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). On a clean clone of
-commit dee4a36 with an empty HOME, on four cores beside a detailed route, it
-passed in 22 minutes (1,296 s).
+commit 21408aa with an empty HOME, on four cores beside a sign-off run, it
+passed in 26 minutes (1,531 s).
 
 | command | what it does |
 |---|---|
