@@ -107,13 +107,14 @@ bumps are outside this budget.
      - run 005
    * - top
      - 2.4%
-     - 1.762% on the worse rail
-     - runs 016
+     - 1.787% on the worse rail
+     - runs 017
 
 In the top's analysis each memory draws the power of its Liberty view plus the
 requirements' figure at full rate, 1.2 mW for a 256x128 memory and 0.6 mW for
 a 128x64 register file, so the top's drop is pessimistic. The engine draws
-106.8 mW on the bench workload at TT (runs 016).
+189.2 mW on the bench workload at TT, of which each tile counts with the
+10.3 mW of its own sign-off run (runs 017).
 
 Clocks and port timing
 ======================
@@ -435,21 +436,22 @@ The threshold mix and the leakage of both levels are given in :doc:`leakage`.
 Known misses
 ============
 
-The top is not yet signed off. The whole sign-off run of its fifth tree's ECO
-database (runs 016) passed every check but ``levels``, which failed because the
-run's checkout pointed at a partial run of the tile; with the tile's whole run
-in place ``levels`` passes, but a whole run so set up has not been made. Setup
-is +4.8 ps at SS and hold +1.4 ps at FF, and every own check passes. The tile
-is signed off (runs 014). The sign-off's pending list holds only the
-weaknesses below.
+Both levels give SIGNOFF PASS on the databases handed over: the tile in its
+whole run of runs 014, the top (the fifth tree's ECO database) in its whole
+run of runs 017, with setup +4.8 ps at SS and hold +1.4 ps at FF, and every
+own check passes on the top's database (runs 016). The engine is not released,
+because the sign-off's pending list still holds the weaknesses below and
+because the top's database has not been rebuilt by one ``make signoff`` from a
+clean clone.
 
 The signed-off top database was built in stages from snapshots of the flow
 (tree stage of 8eccc56, global route of f5f65ee, detailed route of b4a9120,
 ECO of 21408aa) on a placement made before the stages read their wires ahead
 of their constraints. A rebuild from the present scripts places the top
 differently, and that tree has not been routed or signed off (runs 016). The
-whole flow does not yet fit in one six-hour run: the top's detailed route
-alone takes about four and a half hours.
+whole flow does not yet fit in one six-hour run: it takes about nine hours,
+of which the top's detailed route takes four and a half and its global-route
+stage two (runs 017).
 
 The following weaknesses also stand.
 

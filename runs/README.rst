@@ -371,5 +371,32 @@ is linked from the first column.
      - 0
      - 0
      - 5582.8
+   * - :doc:`017-engine-signoff-pass`, fifth tree's ECO, whole sign-off run with the tile's whole run in place: SIGNOFF PASS
+     - kpc_engine
+     - 09_eco, sign-off
+     - 4.8
+     - 0
+     - 1.4
+     - 0
+     - 0
+     - 5582.8
+   * - :doc:`017-engine-signoff-pass`, first detailed-route pass with M1 to M2 vias at 0.54 um, stopped at 30% (no gain)
+     - kpc_engine
+     - 07_route, first pass
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - :doc:`017-engine-signoff-pass`, first detailed-route pass with 1.14 um router cells, stopped at 80% (no gain)
+     - kpc_engine
+     - 07_route, first pass
+     - -
+     - -
+     - -
+     - 0
+     - 9,215 markers at 80%
+     - -
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

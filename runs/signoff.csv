@@ -13,7 +13,7 @@ kpc_engine,exceptions,18
 kpc_engine,hold_slack_ns,0.001435
 kpc_engine,max_delays_ns,10.9375
 kpc_engine,period_ns,0.9375
-kpc_engine,power_mw,106.841
+kpc_engine,power_mw,189.234
 kpc_engine,setup_slack_ns,0.0048
 kpc_engine,synth_cells,23175
 kpc_engine,timed_endpoints,31814

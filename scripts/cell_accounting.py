@@ -50,9 +50,11 @@ NAMED = [
     ("hold buffers", "``hold*``", re.compile(r"^hold\d+$")),
     ("clock tree builder", "``clkbuf_*``, ``clkload*``, ``delaybuf_*``",
      re.compile(r"^(clkbuf_|clkload\d|delaybuf_)")),
-    ("tile and SRAM clock branches",
-     "``tile_clock_*``, ``register_clock_pad_*``, ``sram_clock_*``, ``trunk_leaf_*``",
-     re.compile(r"^(tile_clock_|register_clock_pad_|sram_clock_|trunk_leaf_)")),
+    ("tree stage branches and pads",
+     "``tile_clock_*``, ``register_clock_pad_*``, ``gate_clock_pad_*``, ``port_clock_pad_*``, ``sram_clock_*``, "
+     "``trunk_leaf_*``, ``far_leaf_*``",
+     re.compile(r"^(tile_clock_|register_clock_pad_|gate_clock_pad_|port_clock_pad_|sram_clock_|trunk_leaf_|far_leaf_)")),
+    ("clock gate enable copies", "``*_enableN``", re.compile(r".*_enable\d+$")),
     ("scan chain ends", "``scan_out_buffer*``", re.compile(r"^scan_out_buffer")),
 ]
 CLASSES = [

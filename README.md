@@ -8,17 +8,18 @@ per-layer weight set and returns 32 INT32 channels, one point every 256 cycles.
 The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
 (8 input channels and 16 matrix lanes each) and 17 SRAM macros.
 
-**The top is not yet signed off; the tile is.** The tile gives SIGNOFF PASS
+**Both levels give SIGNOFF PASS on their signed-off databases, but the
+engine is not released.** The tile passes its whole sign-off run
 (runs/014-engine-eco-routed.rst). The top's fifth tree, carried through the
-ECO stage by Vt twins alone, passed 28 checks of its whole sign-off run
-(runs/016-engine-hold-in-place-signoff.rst, ECO of commit 21408aa, 117 min),
-among them setup (+4.8 ps at SS), hold (+1.4 ps at FF), clocks, every
-electrical limit, DRC, LVS and IR drop, and every own check passes on the same
-database. The run ends in SIGNOFF FAIL on `levels` alone: the scratch checkout
-it ran in pointed the tile's sign-off folder at a partial run of the tile, not
-at its whole passing run. With that run in place, `levels` passes. A whole run
-so set up, and `make signoff` from a clean clone (about eight hours, and it
-would build a new top tree from the present scripts), have not run.
+ECO stage by Vt twins alone (commit 21408aa), passes its whole sign-off run
+with the tile's run in place (runs/017-engine-signoff-pass.rst, 29 groups, 117
+min): setup +4.8 ps at SS, hold +1.4 ps at FF, DRC and LVS clean, IR drop
+1.787%. Every own check passes on the same database (runs 016). Two things stand
+between this and a release. The top's database was built in stages from
+snapshots, and `make signoff` from a clean clone has not run: it would build
+a new top tree from the present scripts and takes about nine hours, against
+the six allowed. And the pending list still holds three weaknesses, which
+the release bars do not allow.
 
 ![routed top level](doc/images/kpc_engine_final.png)
 
@@ -37,8 +38,8 @@ fills the channels at the centre and the result buffer the block east of
 The tile's figures come from its whole sign-off run on the present limits and
 scripts (the tile rebuilt at commit f5f65ee, runs/014-engine-eco-routed.rst),
 which passed. The top's come from the whole sign-off run of the fifth tree's
-ECO database, made by the ECO stage of commit 21408aa
-(runs/016-engine-hold-in-place-signoff.rst). Figures that rest on the SRAM
+ECO database, made by the ECO stage of commit 21408aa and judged from a
+checkout of 3bcc730 (runs/017-engine-signoff-pass.rst), which passed. Figures that rest on the SRAM
 macros use the kit's typical-only views with a 10% derate and are estimates.
 
 | target | specification | tile | top |
@@ -54,7 +55,7 @@ macros use the kit's typical-only views with a 10% derate and are estimates.
 | whole engine | about 233,000 placed cells and 17 macros | | 266,919 cells routed (8 x 28,645 + 37,759) |
 | utilization | tile 58%, top 52% | 58.5% | 53.6% |
 | die area | tile at most 6,930 um2, top at most 146,900 um2 | 6,868 um2 | 142,809 um2 |
-| static IR drop | 0.6% in the tile, 2.4% at the top | 0.26% | 1.762% (pessimistic: each memory draws its Liberty power plus the requirements' figure) |
+| static IR drop | 0.6% in the tile, 2.4% at the top | 0.26% | 1.787% (pessimistic: each memory draws its Liberty power plus the requirements' figure) |
 | Vt mix after route | SLVT at most 25%, RVT at least 35% | RVT 96.2%, SLVT 2.4% | RVT 88.9%, SLVT 2.9% |
 | DRC and LVS | clean | pass | pass (0 violations), LVS pass |
 | own checks | scan shift, four-state reset, flat timing, utilization, Vt mix | scan 1 of 1 chain; reset check passes | scan 9 of 9 chains, reset check, utilization and Vt mix pass; flat timing passes in both modes at SS and FF (hold +1.4 ps at FF) |
@@ -64,9 +65,10 @@ macros use the kit's typical-only views with a 10% derate and are estimates.
 The top's own logic came out at 22,996 cells at synthesis against the
 requirements' estimate of 17,000, with `LANES` at its maximum. The
 specification (doc/plan.rst, Cell accounting) shows by unit where the cells sit
-and how the count grows when routed; those figures are of the third route
-(39,517 cells, of which 10,666 hold buffers) and have not been made again for
-the fifth tree (37,759).
+and how the count grows to the signed-off 37,759: 6,379 hold buffers, 4,418
+cells of the clock tree with its branches, gate copies and their enable gates,
+and 5,149 port, placement, repair and scan buffers, against the 1,362
+synthesis buffers that placement takes out.
 
 ## Vt mix and leakage
 
@@ -103,14 +105,12 @@ Closed:
 - The tile from RTL to GDS through the project's own flow, signed off on the
   present limits and rebuilt from RTL with the present scripts for a second
   whole run that passed (runs/014-engine-eco-routed.rst).
-- The top through routing, its ECO and every check of its whole sign-off run
-  but one (runs/016-engine-hold-in-place-signoff.rst): setup +4.8 ps at SS,
-  hold +1.4 ps at FF, clock slew, port-register skew and every electrical
-  limit, DRC (0 violations), LVS, IR drop 1.762% (pessimistic: each
-  memory draws its Liberty power plus the requirements' figure) and power
-  106.8 mW. It failed `levels` only on its checkout's link to a partial run
-  of the tile; `signoff run --only levels` with the tile's whole run in place
-  passes.
+- The top through routing, its ECO and its whole sign-off run, SIGNOFF PASS
+  (runs/017-engine-signoff-pass.rst): setup +4.8 ps at SS, hold +1.4 ps at
+  FF, clock slew, port-register skew and every electrical limit, DRC (0
+  violations), LVS, IR drop 1.787% (pessimistic: each memory draws its Liberty
+  power plus the requirements' figure) and power 189.2 mW with the tiles' own
+  runs.
 - Every class of the third route's misses is closed at its cause on the fifth
   tree: setup at SS (reset copies and an enable gate per clock gate copy,
   gated branches balanced, ready flip-flops at their pins), clock slew and
@@ -134,20 +134,19 @@ Closed:
   the fifth tree's ECO database.
 
 Open:
-- The top's whole sign-off run ends in SIGNOFF FAIL on `levels`, as above. A
-  whole run with the tile's passing run under build/signoff/kpc_tile, which
-  `make signoff` arranges, has not been made on this database.
 - `make signoff` has not run from a clean clone, and does not fit in six
-  hours. The top's detailed route takes 4 h 29 min (runs 015), and with the
-  sign-off run (about 1 h 40 min), synthesis to global route (about 1 h 20
-  min) and the tile beside them the whole takes about 8 hours. Three attempts
-  at the route's cause have not cut it: the fourth tree's SRAM clock pins and
-  split gate groups (5 h 13 min, runs 013), the fifth tree's slew repair (4 h
-  29 min, runs 015), and placement density 0.45, whose first pass took 51 min
-  with 10,933 markers against 58 min and 11,346 (runs 016). The markers sit in
-  the channels beside the register file's SRAMs and east of `u_weight7`, which
-  the tree stage's clock gate copies, their small trees and the hold buffers
-  fill from 0.46 to 0.80 of their row area.
+  hours. The tile takes about an hour, the top's stages to global route about
+  2 h 40 min (the global-route stage alone 2 h), its detailed route 4 h 29 min
+  (runs 015), and the sign-off run about 2 h, about nine hours in all. The
+  detailed route's attempts have not cut it: the fourth tree's SRAM clock pins
+  and split gate groups (5 h 13 min, runs 013), the fifth tree's slew repair
+  (4 h 29 min, runs 015), placement density 0.45 (first pass 51 against 58
+  min, runs 016), and sparser M1 to M2 vias and larger router cells, neither of
+  which cut the first pass (runs 017). Most of a pass goes into setting up
+  each router worker, whose loaded box is nine times its own area, over a die
+  that is half macros. The global-route stage spends most of its time in the
+  first hold repair, where each buffer tried sends the global router through
+  its overflow iterations over the whole grid (runs 017).
 - The signed-off top database was built in stages from snapshots (tree stage
   of 8eccc56, global route of f5f65ee, detailed route of b4a9120, final stage,
   ECO of 21408aa) on a placement made before the stages read their wires ahead
@@ -156,7 +155,6 @@ Open:
   setup -22.7 ps at SS on one tile scan input against -5.9 ps, hold +5.7
   against +0.2 ps at FF, runs 016), so a rebuild from this commit gives a new
   tree that has not been detail-routed or signed off.
-- The top's cell accounting (doc/plan.rst) is of the third route.
 
 Weaknesses that stand:
 - The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
