@@ -88,6 +88,28 @@ tree (runs 016, The present flow from RTL), which has not been routed. So the
 engine is signed off on this database, but ``make signoff`` from a clean clone
 has not given it.
 
+Release bars
+------------
+
+With both levels passing, ``signoff run --release`` was run on each level from
+the same checkout, each with an ``--out`` folder of its own, so that the
+passing runs' folders stayed as they were. The tile's (3 jobs, 50 min,
+5.6 GB):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3012 s
+           note: survivor 101 (control): rtl/tile/kpc_tile_matrix.sv:31: matrix.valid stuck at 1
+           note: survivor 104 (control): rtl/tile/kpc_tile_aggregate.sv:61: aggregate.accumulate_last stuck at 1
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kpc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its report gives ``release: true``. Under the release bars the run also
+compares its figures with runs/signoff.csv (``record``), and all 19 agree.
+
 Where detailed routing spends its time
 --------------------------------------
 
@@ -157,12 +179,14 @@ than before. It was stopped there. Neither change is taken into the flow.
 Where the global-route stage spends its time
 --------------------------------------------
 
-The present flow's global-route stage took 119 min (runs 016). A run of it with
-every log line stamped with the time shows the global route itself taking
-2 min, the slew repair 4 min and the setup repair 2 min, after which the hold
-repair of the first round (1,498 endpoints under the 15 ps margin at FF,
-141 buffers) runs for about an hour and three quarters. A profile of that
-repair:
+The present flow's global-route stage took 119 min (runs 016). The file times
+of that run put 107 min between the first global route's timing report and
+the first repair round's. A run of the stage with every log line stamped with
+the time (stopped after 18 min) shows the global route itself taking 2 min,
+the slew repair 4 min and the setup repair 2 min, so nearly all of those 107
+min go to the hold repair of the first round (1,498 endpoints under the 15 ps
+margin at FF, 141 buffers). A profile of that repair, taken in the first trial
+below:
 
 .. code-block:: text
 
@@ -175,6 +199,26 @@ repair:
    17.92%  grt::Graph2D::updateCongestionHistory
    11.76%  grt::FastRouteCore::getCongestionNets
 
-Every hold buffer that the repair tries sends the global router through its
-overflow iterations, each of which walks the whole 933 by 470 grid. The
-initial global route also needed five extra iterations to remove overflow.
+Every hold buffer that the repair tries sends the global router through a run
+of its own, and each run walks the whole 933 by 470 grid, several times when
+it meets overflow. The initial global route also needed five extra iterations
+to remove overflow. Two trials ran the stage from the present flow's tree
+(``ROUTE_TO=07_global``, eight threads, beside the sign-off runs):
+
+- the first repair round inside the global router's incremental mode, as the
+  second hold round already is: its hold repair took 99 min (against about
+  107 in runs 016) and ended exactly where the present flow's does (setup
+  -22.7 ps at SS, hold +5.7 ps at FF, 37,874 cells). The whole stage took
+  118 min and ended at 38,072 cells, as in runs 016, so the mode changes
+  neither time nor result;
+- the router held to 3 congestion iterations during the first round
+  (``grt::set_congestion_iterations``): 11 min to the first legalization. A
+  profile showed the maze iterations gone but the whole-grid overflow and
+  usage scans still taking 86% of the time. Stopped, not taken into the flow.
+
+Each run of the global router costs about the same whatever it routes, so the
+stage's time follows the number of hold buffers that the first round tries
+on 1,498 endpoints, and a cut needs fewer endpoints under the margin on
+global-route wires, or fewer, larger global-route cells, which the router's
+commands do not offer.
+

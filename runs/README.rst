@@ -398,5 +398,23 @@ is linked from the first column.
      - 0
      - 9,215 markers at 80%
      - -
+   * - :doc:`017-engine-signoff-pass`, present flow's global-route stage with its first repair round in the router's incremental mode (same result, 118 min)
+     - kpc_engine
+     - 07_global, after the hold and slew rounds
+     - -22.7
+     - -22.7
+     - 5.7
+     - 0
+     - -
+     - 6069.6
+   * - :doc:`017-engine-signoff-pass`, present flow's global-route stage with 3 congestion iterations in the first round, stopped in its hold repair (no gain)
+     - kpc_engine
+     - 07_global, first hold repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The sign-off figures that the record check compares are in ``signoff.csv``.
