@@ -439,10 +439,10 @@ Known misses
 Both levels give SIGNOFF PASS on the databases handed over: the tile in its
 whole run of runs 014, the top (the fifth tree's ECO database) in its whole
 run of runs 017, with setup +4.8 ps at SS and hold +1.4 ps at FF, and every
-own check passes on the top's database (runs 016). The engine is not released,
-because the sign-off's pending list still holds the weaknesses below and
+own check passes on the top's database (runs 016). Both pass the release bars
+of ``signoff run --release`` as well (runs 017). The engine is not released,
 because the top's database has not been rebuilt by one ``make signoff`` from a
-clean clone.
+clean clone. The weaknesses below also stand.
 
 The signed-off top database was built in stages from snapshots of the flow
 (tree stage of 8eccc56, global route of f5f65ee, detailed route of b4a9120,

@@ -109,6 +109,24 @@ passing runs' folders stayed as they were. The tile's (3 jobs, 50 min,
 
 Its report gives ``release: true``. Under the release bars the run also
 compares its figures with runs/signoff.csv (``record``), and all 19 agree.
+The top's (8 jobs, 138 min, 20.8 GB):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 6687 s
+   PASS  drc          3 of 3 items passed, 8242 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kpc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the same figures as the run above. So both levels pass the release bars
+on these databases, with the three weaknesses still in signoff/pending
+(their rows name no level and no check). Release 1.0 is not cut: its commit
+must be one whose ``make signoff`` from a clean clone gives these results, and
+at this commit ``make signoff`` builds a different top tree and takes about
+nine hours.
 
 Where detailed routing spends its time
 --------------------------------------

@@ -380,6 +380,15 @@ is linked from the first column.
      - 0
      - 0
      - 5582.8
+   * - :doc:`017-engine-signoff-pass`, fifth tree's ECO, ``signoff run --release``: SIGNOFF PASS with the release bars (the tile's as well)
+     - kpc_engine
+     - 09_eco, release bars
+     - 4.8
+     - 0
+     - 1.4
+     - 0
+     - 0
+     - 5582.8
    * - :doc:`017-engine-signoff-pass`, first detailed-route pass with M1 to M2 vias at 0.54 um, stopped at 30% (no gain)
      - kpc_engine
      - 07_route, first pass

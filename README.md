@@ -8,18 +8,18 @@ per-layer weight set and returns 32 INT32 channels, one point every 256 cycles.
 The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
 (8 input channels and 16 matrix lanes each) and 17 SRAM macros.
 
-**Both levels give SIGNOFF PASS on their signed-off databases, but the
-engine is not released.** The tile passes its whole sign-off run
-(runs/014-engine-eco-routed.rst). The top's fifth tree, carried through the
-ECO stage by Vt twins alone (commit 21408aa), passes its whole sign-off run
-with the tile's run in place (runs/017-engine-signoff-pass.rst, 29 groups, 117
-min): setup +4.8 ps at SS, hold +1.4 ps at FF, DRC and LVS clean, IR drop
-1.787%. Every own check passes on the same database (runs 016). Two things stand
-between this and a release. The top's database was built in stages from
-snapshots, and `make signoff` from a clean clone has not run: it would build
-a new top tree from the present scripts and takes about nine hours, against
-the six allowed. And the pending list still holds three weaknesses, which
-the release bars do not allow.
+**Both levels give SIGNOFF PASS on their signed-off databases, under the
+release bars too, but release 1.0 is not cut.** The tile passes its whole
+sign-off run (runs/014-engine-eco-routed.rst). The top's fifth tree, carried
+through the ECO stage by Vt twins alone (commit 21408aa), passes its whole
+sign-off run with the tile's run in place (runs/017-engine-signoff-pass.rst,
+29 groups, 117 min): setup +4.8 ps at SS, hold +1.4 ps at FF, DRC and LVS
+clean, IR drop 1.787%. `signoff run --release` passes on both levels' databases
+(runs 017), and every own check passes on the top's (runs 016). The release
+waits on `make signoff`: the top's database was built in stages from
+snapshots, and `make signoff` from a clean clone has not run. At this commit
+it would build a new top tree and takes about nine hours, against the six
+allowed.
 
 ![routed top level](doc/images/kpc_engine_final.png)
 
@@ -105,12 +105,12 @@ Closed:
 - The tile from RTL to GDS through the project's own flow, signed off on the
   present limits and rebuilt from RTL with the present scripts for a second
   whole run that passed (runs/014-engine-eco-routed.rst).
-- The top through routing, its ECO and its whole sign-off run, SIGNOFF PASS
-  (runs/017-engine-signoff-pass.rst): setup +4.8 ps at SS, hold +1.4 ps at
-  FF, clock slew, port-register skew and every electrical limit, DRC (0
-  violations), LVS, IR drop 1.787% (pessimistic: each memory draws its Liberty
-  power plus the requirements' figure) and power 189.2 mW with the tiles' own
-  runs.
+- The top through routing, its ECO and its whole sign-off run, SIGNOFF PASS,
+  and both levels under the release bars (runs/017-engine-signoff-pass.rst):
+  setup +4.8 ps at SS, hold +1.4 ps at FF, clock slew, port-register skew and
+  every electrical limit, DRC (0 violations), LVS, IR drop 1.787%
+  (pessimistic: each memory draws its Liberty power plus the requirements'
+  figure) and power 189.2 mW with the tiles' own runs.
 - Every class of the third route's misses is closed at its cause on the fifth
   tree: setup at SS (reset copies and an enable gate per clock gate copy,
   gated branches balanced, ready flip-flops at their pins), clock slew and
@@ -177,8 +177,8 @@ OpenROAD flow's ASAP7 platform at `$FLOW_HOME/platforms/asap7`, used in place.
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). On a clean clone of
-commit 21408aa with an empty HOME, on four cores beside a sign-off run, it
-passed in 26 minutes (1,531 s).
+commit 0067465 with an empty HOME, beside a release sign-off run, it passed in
+24 minutes (1,427 s).
 
 | command | what it does |
 |---|---|
