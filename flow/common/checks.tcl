@@ -109,10 +109,24 @@ proc check_legal_placement {} {
 }
 
 # detailed route, with every net routed and the router's markers counted into the log
+# A level may give its own list of passes (route_passes), each the nine arguments of the router's single step: worker
+# size in global-route cells, offset, maze iterations, DRC cost, marker cost, fixed-shape cost, marker decay, rip-up
+# mode (0 the nets at markers, 1 every net, 2 the nets near markers) and whether to follow the guides.
 proc check_detailed_route {name} {
-  global out_dir
-  # Each pass writes its markers too, so that the layout shows where the router spends its passes.
-  detailed_route -output_drc $out_dir/reports/${name}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+  global out_dir route_passes
+  if {[info exists route_passes]} {
+    detailed_route -output_drc $out_dir/reports/${name}_drc.rpt -drc_report_iter_step 1 -verbose 1 -single_step_dr
+    set pass 0
+    foreach arguments $route_passes {
+      drt::step_dr {*}$arguments
+      utl::info FLW 92 "$name: pass $pass ($arguments) ended"
+      incr pass
+    }
+    drt::step_end
+  } else {
+    # Each pass writes its markers too, so that the layout shows where the router spends its passes.
+    detailed_route -output_drc $out_dir/reports/${name}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+  }
   if {![design_is_routed -verbose]} {
     utl::error FLW 90 "nets are left unrouted"
   }
