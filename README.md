@@ -135,18 +135,24 @@ Closed:
 
 Open:
 - `make signoff` has not run from a clean clone, and does not fit in six
-  hours. The tile takes about an hour, the top's stages to global route about
-  2 h 40 min (the global-route stage alone 2 h), its detailed route 4 h 29 min
-  (runs 015), and the sign-off run about 2 h, about nine hours in all. The
-  detailed route's attempts have not cut it: the fourth tree's SRAM clock pins
-  and split gate groups (5 h 13 min, runs 013), the fifth tree's slew repair
-  (4 h 29 min, runs 015), placement density 0.45 (first pass 51 against 58
-  min, runs 016), and sparser M1 to M2 vias and larger router cells, neither of
-  which cut the first pass (runs 017). Most of a pass goes into setting up
-  each router worker, whose loaded box is nine times its own area, over a die
-  that is half macros. The global-route stage spends most of its time in the
-  first hold repair, where each buffer tried sends the global router through
-  its overflow iterations over the whole grid (runs 017).
+  hours. The tile takes about an hour (its route 77 min on six threads), the
+  top's stages to global route about 2 h 40 min (the global-route stage alone
+  2 h), its detailed route 3 h 49 min in the single-step passes of runs 018
+  (4 h 24 min with the router's own schedule, runs 015), and the sign-off run
+  about 2 h, about eight and a half hours in all. Attempts on the detailed
+  route: the fourth tree's SRAM clock pins and split gate groups (5 h 13 min,
+  runs 013), the fifth tree's slew repair (4 h 29 min, runs 015), placement
+  density 0.45 (first pass 51 against 58 min, runs 016), sparser M1 to M2 vias
+  and larger router cells, neither of which cut the first pass (runs 017), and
+  passes after the first that rework only the nets at markers, which cut the
+  route by 35 min and 9 CPU hours (runs 018) and are now the flow's. The
+  markers sit in the dense channels, whose workers cost most in every pass.
+  Attempts on the global-route stage, which spends most of its time in hold
+  repair on global-route wires at 2.5 to 4.3 s for each endpoint under the
+  margin: the round in the router's incremental mode and three congestion
+  iterations (runs 017), the first round on placement estimates (60 min
+  instead of 119, but 1,900 more hold buffers and less hold margin, not
+  taken), and all of hold in the second round (runs 018).
 - The signed-off top database was built in stages from snapshots (tree stage
   of 8eccc56, global route of f5f65ee, detailed route of b4a9120, final stage,
   ECO of 21408aa) on a placement made before the stages read their wires ahead
