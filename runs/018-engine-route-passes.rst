@@ -59,14 +59,14 @@ database, on eight threads, beside the detailed-route trial below:
   The first try of this trial ran the repair before the incremental mode
   opened, and the legalizer's callbacks crashed the router (signal 11 in
   ``grt::GlobalRouter::addDirtyNet``) on the nets of buffers it had never
-  seen. Not taken into the flow: 2,000 more hold buffers than the present
-  flow, in the channels where the detailed route leaves its markers, and less
-  hold margin.
+  seen. Not taken into the flow: 1,895 hold buffers in the stage against
+  309 in the present flow's (419 more cells at its end), in the channels where
+  the detailed route leaves its markers, and less hold margin.
 - setup and hold split into two calls of the repair, both on global-route
   wires: the hold repair ran 41 min without ending and was stopped.
 - the first round repairing setup only, and all of hold left to the second
   round (incremental mode, global-route wires): 1,351 endpoints under the
-  margin, still in its repair after 29 min, stopped.
+  margin, still in its repair after about 25 min, stopped.
 
 The hold repair on global-route wires costs about 2.5 to 4.3 s for each
 endpoint under the margin (1,498 in 107 min, 932 in 40 min, 295 in 8 min), in
@@ -130,3 +130,83 @@ passes 8 to 10 found no marker and ended at once. The flow takes this schedule
 as ``route_passes`` (flow/kpc_engine/config.tcl), run by
 ``check_detailed_route`` (flow/common/checks.tcl); the tile keeps the router's
 own schedule, since it is signed off on it.
+
+The routed tree through the final and ECO stages
+------------------------------------------------
+
+The trial's routed database went through the rest of the route stage
+(``route.tcl`` of dd1f55c from its detailed route on: antennas, supply
+connections, extraction; 131 s), then the final stage (499 s) and the ECO
+stage (610 s) of dd1f55c, in a scratch checkout (``/var/cache/kpc/s13/so18``)
+whose tile is the signed-off one:
+
+.. code-block:: text
+
+   07_route SS: WNS -7.1 ps, TNS -48.3 ps, worst hold 20.9 ps      (two corners)
+   07_route FF: WNS 134.5 ps, TNS 0.0 ps, worst hold 1.2 ps
+   07_route: 38072 standard cells (RVT 78.2%, LVT 18.0%, SLVT 3.9%), 6069.6 um2 with taps
+   07_route_extracted SS: WNS 10.1 ps, TNS 0.0 ps, worst hold 7.2 ps   (final stage, three corners)
+   07_route_extracted FF: WNS 147.0 ps, TNS 0.0 ps, worst hold 1.2 ps
+   08_final: 38072 standard cells (RVT 88.5%, LVT 8.3%, SLVT 3.2%)
+   08_final: leakage 2225.77 uW at TT (2232.45 before recovery, macros included)
+   hold in place: 0 endpoints below 1.0 ps
+   setup in place: 0 endpoints below 5.0 ps
+   ECO: 0 cells new, moved or resized, 0 swapped to a Vt twin in place, 0 nets to route again
+
+The route stage's own report reads setup -7.1 ps at SS where the final stage
+reads +10.1 ps on the same wires; the route stage opens its two corners with
+placement estimates first and reads the SPEF after, and the final stage reads
+the SPEF of three corners before and after the constraints, as sign-off does.
+The difference was not traced further in this run. The ECO found nothing to
+repair, so its database is the final one with its views.
+
+For the first time the top's database comes from the present flow alone, from
+RTL through the ECO: the scripts of dd1f55c up to the route stage are those
+that made ``07_global`` (runs 016), and the detailed route ran the passes that
+dd1f55c puts in ``route_passes``, on the same thread count. Stage times on
+this tree: synthesis 1.5 min, floorplan to supply grid 5 min, placement 15
+min, tree 18 min, global-route stage 119 min (runs 016), detailed route 3 h 49
+min, the rest of the route stage 2 min, final 8 min, ECO 10 min.
+
+Whole sign-off run, stopped
+---------------------------
+
+The ECO database was given to a whole sign-off run of the top (``signoff run
+signoff/kpc_engine.toml -j 14``, the scratch checkout's ``files`` pointing at
+it, the tile's whole run of runs 014 in place). It was stopped after 87 min,
+for want of time, while the IR drop analysis of VDD ran; every group that had
+ended passed and none failed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 88 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  equiv        6 of 6 items passed, 111 s
+   PASS  structure    6 of 6 items passed, 120 s
+   PASS  bench        16 of 16 items passed, 462 s
+   PASS  rtl          6 of 6 items passed, 478 s
+   PASS  coverage     3 of 3 items passed, 541 s
+   PASS  gatesim      24 of 24 items passed, 580 s
+   PASS  mutants      2 of 2 items passed, 821 s
+   PASS  grid         7 of 7 items passed, 2001 s
+   PASS  placement    4 of 4 items passed, 2700 s
+   PASS  lvs          7 of 7 items passed, 3209 s
+   PASS  drc          3 of 3 items passed, 3504 s
+   PASS  power        4 of 4 items passed, 3614 s
+   PASS  electrical   13 of 13 items passed, 3939 s
+   PASS  parasitics   3 of 3 items passed, 3941 s
+   PASS  slack        36 of 36 items passed, 3942 s
+   PASS  corners      11 of 11 items passed, 3942 s
+   PASS  clocks       16 of 16 items passed, 4595 s
+   PASS  constrained  19 of 19 items passed, 4595 s
+   PASS  exceptions   3 of 3 items passed, 4596 s
+   PASS  sdc          21 of 21 items passed, 4597 s
+   PASS  crossings    5 of 5 items passed, 4783 s
+   PASS  macros       15 of 15 items passed, 4786 s
+
+No verdict was given, and the IR drop and the groups after it were not
+judged, so this database is not signed off. The next step is its whole run,
+then ``make signoff`` from a clean clone of this commit, which should rebuild
+this same database, since its scripts and thread counts are the ones that
+made it; that has not been run.

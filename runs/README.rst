@@ -425,5 +425,41 @@ is linked from the first column.
      - -
      - -
      - -
+   * - :doc:`018-engine-route-passes`, present flow's global-route stage with the first hold round on placement estimates (60 min, 1,895 hold buffers; not taken)
+     - kpc_engine
+     - 07_global, after the hold and slew rounds
+     - -19.6
+     - -21.2
+     - 1.0
+     - 0
+     - -
+     - 6103.0
+   * - :doc:`018-engine-route-passes`, present flow's global-route stage with setup and hold repaired in two calls, stopped in the hold repair after 41 min
+     - kpc_engine
+     - 07_global, first hold repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`018-engine-route-passes`, present flow's global-route stage with all of hold in the second round, stopped in its hold repair
+     - kpc_engine
+     - 07_global, second hold repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`018-engine-route-passes`, present flow's tree routed in single steps (3 h 49 min), then final and ECO (nothing to repair)
+     - kpc_engine
+     - 09_eco
+     - 10.1
+     - 0
+     - 1.2
+     - 0
+     - 0
+     - 6069.6
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

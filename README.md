@@ -151,16 +151,18 @@ Open:
   repair on global-route wires at 2.5 to 4.3 s for each endpoint under the
   margin: the round in the router's incremental mode and three congestion
   iterations (runs 017), the first round on placement estimates (60 min
-  instead of 119, but 1,900 more hold buffers and less hold margin, not
-  taken), and all of hold in the second round (runs 018).
+  instead of 119, but 1,895 hold buffers against 309 and less hold margin,
+  not taken), and all of hold in the second round (runs 018).
 - The signed-off top database was built in stages from snapshots (tree stage
   of 8eccc56, global route of f5f65ee, detailed route of b4a9120, final stage,
   ECO of 21408aa) on a placement made before the stages read their wires ahead
-  of their constraints (172ee35). The present flow places the top differently
-  (HPWL 448,523 against 448,740 um; at the end of the global-route stage
-  setup -22.7 ps at SS on one tile scan input against -5.9 ps, hold +5.7
-  against +0.2 ps at FF, runs 016), so a rebuild from this commit gives a new
-  tree that has not been detail-routed or signed off.
+  of their constraints (172ee35). The present flow's own tree, from RTL
+  through the ECO with the scripts of dd1f55c, has now been routed in single
+  steps, through the final stage and the ECO, which found nothing to repair
+  (setup +10.1 ps at SS, hold +1.2 ps at FF in the final stage, runs 018). Its
+  whole sign-off run was stopped after 87 min, in the IR drop analysis, with
+  25 groups passed and none failed, DRC, LVS and slack among them (runs 018).
+  It is not yet the signed-off database.
 
 Weaknesses that stand:
 - The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
