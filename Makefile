@@ -7,6 +7,9 @@ kpc_engine_sdc := constraints/kpc_engine.func.sdc
 kpc_engine_floorplan_inputs := flow/kpc_engine/macros.tcl
 kpc_engine_place_inputs := flow/kpc_engine/scan_stitch.tcl
 kpc_engine_cts_inputs := flow/kpc_engine/clock_procs.tcl flow/kpc_engine/sram_clocks.tcl
+# The top's route stage runs in two halves (flow/flow.mk, route_halves): its global-route stage takes about two hours
+# and its detailed route nearly four, so a make stopped in the detailed route keeps the repaired global route.
+kpc_engine_route_halves := 1
 # the top's stages follow the content of the tile's views
 kpc_engine_views := $(foreach view,kpc_tile.lef kpc_tile_SS.lib kpc_tile_TT.lib kpc_tile_FF.lib,\
   $(or $(TILE_VIEWS),build/kpc_tile/abstract)/$(view))

@@ -16,11 +16,11 @@ FLOW_INPUTS_eco := flow/common/corners.tcl flow/common/hold_in_place.tcl flow/co
 .PHONY: FORCE
 FORCE:
 
-# run one OpenROAD session: level, log name, script, view for the abstract
+# run one OpenROAD session: level, log name, script, view for the abstract, settings put before the command
 define openroad_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@echo "$(1): $(2)"
-	@LEVEL=$(1) OUT_DIR=build/$(1) FLOW_CONFIG=flow/$(1)/config.tcl SDC_FILES="$($(1)_sdc)" VIEW=$(4) \
+	@$(5) LEVEL=$(1) OUT_DIR=build/$(1) FLOW_CONFIG=flow/$(1)/config.tcl SDC_FILES="$($(1)_sdc)" VIEW=$(4) \
 	  /usr/bin/time -f "$(2) %e s %M kB" -o build/$(1)/logs/$(2).time \
 	  $(OPENROAD) $(3) > build/$(1)/logs/$(2).log 2>&1 \
 	  || (tail -n 20 build/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see build/$(1)/logs/$(2).log"; exit 1)
@@ -42,6 +42,33 @@ build/$(1)/stamps/$(2)_$(3): $(4) $$($(1)_views) FORCE
 
 build/$(1)/$(2)_$(3).odb: build/$(1)/stamps/$(2)_$(3)
 	$$(call openroad_stage,$(1),$(2)_$(3),$$($(1)_$(3)_script))
+endef
+
+# the route stage in two halves, for a level that asks with LEVEL_route_halves := 1
+# The global route with its repair rounds (07_global) and the detailed route (07_route) are then stages of their
+# own, each with its database and stamp, so that a make stopped in the detailed route starts again from the repaired
+# global route and not from the tree. Both halves run route.tcl: the first stops after writing 07_global.odb
+# (ROUTE_TO), the second opens it (ROUTE_FROM).
+define route_halves
+$(1)_route_script := $$(firstword $$(wildcard flow/$(1)/route.tcl) flow/common/route.tcl)
+
+.PHONY: $(1)-global $(1)-route
+$(1)-global: build/$(1)/07_global.odb
+$(1)-route: build/$(1)/07_route.odb
+
+build/$(1)/stamps/07_global: build/$(1)/06_cts.odb $$($(1)_views) FORCE
+	@$(STAMP) $$@ $$($(1)_route_script) $$($(1)_route_inputs) $(FLOW_SHARED) $(FLOW_INPUTS_route) $$($(1)_config) \
+	  $$($(1)_sdc) $$($(1)_views) build/$(1)/stamps/06_cts
+
+build/$(1)/07_global.odb: build/$(1)/stamps/07_global
+	$$(call openroad_stage,$(1),07_global,$$($(1)_route_script),,ROUTE_TO=07_global)
+
+build/$(1)/stamps/07_route: build/$(1)/07_global.odb FORCE
+	@$(STAMP) $$@ $$($(1)_route_script) $$($(1)_route_inputs) $(FLOW_SHARED) $(FLOW_INPUTS_route) $$($(1)_config) \
+	  $$($(1)_sdc) $$($(1)_views) build/$(1)/stamps/07_global
+
+build/$(1)/07_route.odb: build/$(1)/stamps/07_route
+	$$(call openroad_stage,$(1),07_route,$$($(1)_route_script),,ROUTE_FROM=07_global)
 endef
 
 define flow_level
@@ -71,7 +98,11 @@ $$(eval $$(call flow_stage,$(1),03,pins,build/$(1)/02_floorplan.odb,build/$(1)/s
 $$(eval $$(call flow_stage,$(1),04,pdn,build/$(1)/03_pins.odb,build/$(1)/stamps/03_pins))
 $$(eval $$(call flow_stage,$(1),05,place,build/$(1)/04_pdn.odb,build/$(1)/stamps/04_pdn))
 $$(eval $$(call flow_stage,$(1),06,cts,build/$(1)/05_place.odb,build/$(1)/stamps/05_place))
+ifeq ($$($(1)_route_halves),1)
+$$(eval $$(call route_halves,$(1)))
+else
 $$(eval $$(call flow_stage,$(1),07,route,build/$(1)/06_cts.odb,build/$(1)/stamps/06_cts))
+endif
 $$(eval $$(call flow_stage,$(1),08,final,build/$(1)/07_route.odb,build/$(1)/stamps/07_route))
 $$(eval $$(call flow_stage,$(1),09,eco,build/$(1)/08_final.odb,build/$(1)/stamps/08_final))
 

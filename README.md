@@ -193,7 +193,8 @@ commit 0067465 with an empty HOME, beside a release sign-off run, it passed in
 | `make ci` | model self-check; `signoff run --only lock,design,bench,coverage,mutants`; the tile through placement; `signoff run --early` on the placed tile and the synthesized top; the floorplan and scan check |
 | `make signoff` | both levels from RTL to GDS, the top through its routed ECO; both sign-off runs, every own check and the views; fails unless every part passes (status and times in build/status/) |
 | `make LEVEL-STAGE` | a level (`kpc_tile`, `kpc_engine`) up to a stage (`synth`, `floorplan`, `pins`, `pdn`, `place`, `cts`, `route`, `final`, and `eco` for the top), one database a stage in build/LEVEL/ |
-| `ROUTE_FROM=07_global make LEVEL-route` | a stopped route stage started again from its repaired global route (build/LEVEL/07_global.odb), detailed route only |
+| `make kpc_engine-global` | the top's global-route stage alone, to its repaired global route (build/kpc_engine/07_global.odb); the top's route stage runs in two halves, so `make` stopped in the detailed route starts again from this database |
+| `ROUTE_FROM=07_global make kpc_tile-route` | the tile's route stage, which runs in one session, started again from its repaired global route, detailed route only |
 | `ECO_FROM=09_eco_global make kpc_engine-eco` | a stopped ECO started again from its repaired database (build/kpc_engine/09_eco_global.odb): the nets without wires are routed |
 | `openroad -python -no_splash -exit scripts/drc_map.py DB REPORT...` | where a detailed-route pass left its markers (macro edges, standard-cell area, densest squares); the route writes one report a pass, reports/07_route_drc.rpt-N.rpt |
 | `make kpc_tile-abstract` | the tile's LEF and Liberty (SS, TT, FF, one corner a session) for the top |
