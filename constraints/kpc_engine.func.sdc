@@ -20,6 +20,17 @@ if {![info exists ::env(SDC_MODE)]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# The tile's timing view folds its own clock tree and input paths into one hold constraint at its clk pin, and the
+# view carries no on-chip variation derate: written at SS with every derate set back to 1, it is the same byte for
+# byte. The top's derate so never reaches the tile's own clock and input paths. The flat timing check of the whole
+# engine read scan_in[4] into the first scan flip-flop of u_tile4 at -2.4 ps of hold at SS, where this view read
+# +4.9 ps. The implementation flow therefore repairs hold at each tile's clock pin against 10 ps more uncertainty,
+# about 5% of the tile's own clock latency at SS (258 ps on average, 274 ps at most). Sign-off times the modes
+# without it.
+if {![info exists ::env(SDC_MODE)]} {
+  set_clock_uncertainty -hold 18 [get_pins u_tile*/clk]
+}
+
 # clock domain crossings
 # The register port holds address, write data and read data stable while a request or completion level crosses
 # through a two-flop synchronizer, so a bound of one core period on every path between the domains lets the data
