@@ -42,7 +42,9 @@ result on the design as built.
        the capturing clock arrived 70 ps before the launching one (run 011);
        the fifth tree meets setup at SS on every path, +2.9 ps on its final
        database (run 015) and +4.8 ps on its ECO database in its whole
-       sign-off run, which passes (run 017)
+       sign-off run, which passes (run 017); the present flow's own tree,
+       routed in single steps, meets it at +8.8 ps in its whole sign-off run,
+       which passes (run 019)
    * - DR-03
      - The last result beat of a point enters the FIFO about 337 cycles after
        the point starts. With 4 beats of space the next point waits, and the
@@ -85,7 +87,8 @@ result on the design as built.
        buffer's clock gate enables in the sign-off run of the top's third
        route (run 011), whose setup misses are elsewhere, and every setup
        path meets on the fifth tree's final database (run 015) and in the
-       whole sign-off run of its ECO database, which passes (run 017)
+       whole sign-off run of its ECO database, which passes (run 017), and in
+       that of the present flow's own database, which passes (run 019)
    * - DR-07
      - ``rst_n`` falls before edge 1, the synchronizer output falls after edge
        2 and every register resets at edge 3, ``nbr_ready`` included, so a
@@ -117,7 +120,9 @@ result on the design as built.
        routes every net to 0 router markers, and routing and DRC, on the
        windows its deck ran, pass in its sign-off run. The fifth tree routes
        to 0 markers as well (run 015), and its ECO database passes LVS and
-       DRC in its whole sign-off run (runs 016 and 017)
+       DRC in its whole sign-off run (runs 016 and 017). The present flow's
+       own tree routes to 0 markers in single-step passes (run 018) and
+       passes LVS and DRC in its whole sign-off run (run 019)
    * - DR-10
      - Turned macro rows need 4 x (84 + 33.6) = 470 um of a 480 um die and
        leave no room for halos.

@@ -461,5 +461,32 @@ is linked from the first column.
      - 0
      - 0
      - 6069.6
+   * - :doc:`019-engine-present-flow-signoff`, whole sign-off of the present flow's database (SIGNOFF PASS, 125 min); flat timing check misses at func SS (hold -2.4 ps)
+     - kpc_engine
+     - 09_eco, sign-off PASS
+     - 8.8
+     - 0
+     - 1.2
+     - 0
+     - 0
+     - 6069.6
+   * - :doc:`019-engine-present-flow-signoff`, detailed route with a one-site pad beside every cell, stopped at 80% of the first pass (4% fewer markers; not taken)
+     - kpc_engine
+     - 07_route, first pass
+     - 0.2 (global route)
+     - -
+     - 6.5 (global route)
+     - -
+     - 6,889 markers at 80%
+     - 6069.6
+   * - :doc:`019-engine-present-flow-signoff`, make signoff from a clean clone of 714916a, first sitting: the tile
+     - kpc_tile
+     - 08_final and views, same bytes as the signed-off tile
+     - 11.1
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 3775.4
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

@@ -8,25 +8,28 @@ per-layer weight set and returns 32 INT32 channels, one point every 256 cycles.
 The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
 (8 input channels and 16 matrix lanes each) and 17 SRAM macros.
 
-**Both levels give SIGNOFF PASS on their signed-off databases, under the
-release bars too, but release 1.0 is not cut.** The tile passes its whole
-sign-off run (runs/014-engine-eco-routed.rst). The top's fifth tree, carried
-through the ECO stage by Vt twins alone (commit 21408aa), passes its whole
-sign-off run with the tile's run in place (runs/017-engine-signoff-pass.rst,
-29 groups, 117 min): setup +4.8 ps at SS, hold +1.4 ps at FF, DRC and LVS
-clean, IR drop 1.787%. `signoff run --release` passes on both levels' databases
-(runs 017), and every own check passes on the top's (runs 016). The release
-waits on `make signoff`: the top's database was built in stages from
-snapshots, and `make signoff` from a clean clone has not run. At this commit
-it would build a new top tree and takes about nine hours, against the six
-allowed.
+**Both levels give SIGNOFF PASS, but release 1.0 is not cut, and the
+present flow's top misses one own check.** The tile passes its whole sign-off
+run (runs/014-engine-eco-routed.rst), and a clean clone of 714916a rebuilt it
+from RTL byte for byte (runs/019-engine-present-flow-signoff.rst). The top
+database that the present flow made from RTL alone (tree and global route of
+runs 016, detailed route in the single-step passes of runs 018, final stage
+and ECO) passes its whole sign-off run (runs 019, 29 groups, 125 min): setup
++8.8 ps at SS, hold +1.2 ps at FF, DRC and LVS clean, IR drop 1.787%. The
+flat timing check of the whole engine misses on it by 2.4 ps of hold at SS, on
+`scan_in[4]` into `u_tile4`, because the tile's timing view carries no
+on-chip variation derate; the flow now repairs hold into the tiles against
+10 ps more uncertainty (0f11286), and that top is being rebuilt. The hand-off
+views, the Vt and leakage tables and the integration notes still describe
+the fifth tree's database (runs 016 and 017), which passes every check but
+was built in stages from snapshots. `make signoff` does not fit in six hours
+(about nine), and has not yet run to its end from a clean clone.
 
 ![routed top level](doc/images/kpc_engine_final.png)
 
-The routed top of the fifth tree's final database
-(runs/015-engine-fifth-tree-routed.rst), drawn by `make pictures` from a
-scratch checkout whose top database pointed at it; its ECO database, judged
-in runs 016, differs only in 12 cells swapped to their Vt twins in place.
+The routed top of the present flow's ECO database
+(runs/019-engine-present-flow-signoff.rst), drawn by `make pictures` from the
+scratch checkout that holds it (runs 018).
 Tiles light blue in two rows of four, SRAM macros orange and upright in the
 spine, registers dark blue, clock cells red, hold buffers green, other cells
 grey, and the M8 and M9 supply straps as thin purple lines. The register file
@@ -37,38 +40,43 @@ fills the channels at the centre and the result buffer the block east of
 
 The tile's figures come from its whole sign-off run on the present limits and
 scripts (the tile rebuilt at commit f5f65ee, runs/014-engine-eco-routed.rst),
-which passed. The top's come from the whole sign-off run of the fifth tree's
-ECO database, made by the ECO stage of commit 21408aa and judged from a
-checkout of 3bcc730 (runs/017-engine-signoff-pass.rst), which passed. Figures that rest on the SRAM
-macros use the kit's typical-only views with a 10% derate and are estimates.
+which passed; a clean clone of 714916a gives the same database byte for byte
+(runs 019). The top's come from the latest whole run: the sign-off run of the
+present flow's ECO database, made from RTL by the flow of dd1f55c (the tree
+and global route of runs 016, whose scripts are unchanged there) and judged
+from a scratch checkout (runs/019-engine-present-flow-signoff.rst), which
+passed. Figures that rest on the SRAM macros use the kit's typical-only views
+with a 10% derate and are estimates.
 
 | target | specification | tile | top |
 |---|---|---|---|
-| setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps clock | +11.1 ps | +4.8 ps |
-| hold at FF | 8 ps uncertainty | +5.9 ps | +1.4 ps |
-| clock slew at TT | 60 ps | pass | pass (worst 37.8 ps) |
+| setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps clock | +11.1 ps | +8.8 ps |
+| hold at FF | 8 ps uncertainty | +5.9 ps | +1.2 ps |
+| clock slew at TT | 60 ps | pass | pass (worst 46.5 ps) |
 | port-register skew | 46.9 ps of the mean | pass | pass |
 | signal slew, capacitance, fanout | Liberty limits | pass | pass (13 of 13 items) |
 | throughput | one point in 256 cycles | 256 cycles per point, 16 lanes | |
 | lanes | 12 to 16 | 16 | |
-| cells | tile about 27,000, top about 17,000 (23,000 planned at RTL freeze) | 26,093 synthesized, 28,645 routed | 22,996 at first synthesis, 23,175 in the routed netlist, 37,759 routed |
-| whole engine | about 233,000 placed cells and 17 macros | | 266,919 cells routed (8 x 28,645 + 37,759) |
-| utilization | tile 58%, top 52% | 58.5% | 53.6% |
+| cells | tile about 27,000, top about 17,000 (23,000 planned at RTL freeze) | 26,093 synthesized, 28,645 routed | 22,996 at first synthesis, 23,175 in the routed netlist, 38,072 routed |
+| whole engine | about 233,000 placed cells and 17 macros | | 267,232 cells routed (8 x 28,645 + 38,072) |
+| utilization | tile 58%, top 52% | 58.5% | 53.7% |
 | die area | tile at most 6,930 um2, top at most 146,900 um2 | 6,868 um2 | 142,809 um2 |
 | static IR drop | 0.6% in the tile, 2.4% at the top | 0.26% | 1.787% (pessimistic: each memory draws its Liberty power plus the requirements' figure) |
-| Vt mix after route | SLVT at most 25%, RVT at least 35% | RVT 96.2%, SLVT 2.4% | RVT 88.9%, SLVT 2.9% |
+| Vt mix after route | SLVT at most 25%, RVT at least 35% | RVT 96.2%, SLVT 2.4% | RVT 88.5%, SLVT 3.2% |
 | DRC and LVS | clean | pass | pass (0 violations), LVS pass |
-| own checks | scan shift, four-state reset, flat timing, utilization, Vt mix | scan 1 of 1 chain; reset check passes | scan 9 of 9 chains, reset check, utilization and Vt mix pass; flat timing passes in both modes at SS and FF (hold +1.4 ps at FF) |
+| own checks | scan shift, four-state reset, flat timing, utilization, Vt mix | scan 1 of 1 chain; reset check passes | scan 9 of 9 chains, reset check, utilization and Vt mix pass; flat timing passes in both modes at FF and in shift mode at SS, and **fails in func mode at SS: hold -2.4 ps** (`scan_in[4]` into `u_tile4`) |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | |
 | coverage | 90% of lines and branches | 100% of lines and branches | |
 
 The top's own logic came out at 22,996 cells at synthesis against the
 requirements' estimate of 17,000, with `LANES` at its maximum. The
 specification (doc/plan.rst, Cell accounting) shows by unit where the cells sit
-and how the count grows to the signed-off 37,759: 6,379 hold buffers, 4,418
+and how the count grows to 37,759 in the fifth tree's database: 6,379 hold buffers, 4,418
 cells of the clock tree with its branches, gate copies and their enable gates,
 and 5,149 port, placement, repair and scan buffers, against the 1,362
-synthesis buffers that placement takes out.
+synthesis buffers that placement takes out. The present flow's database grows the same way to 38,072: 6,666 hold
+buffers, 4,399 cells of the tree, gate copies and enable gates, and 5,194
+port, placement, repair and scan buffers (`make cell-growth`, runs 019).
 
 ## Vt mix and leakage
 
@@ -105,7 +113,16 @@ Closed:
 - The tile from RTL to GDS through the project's own flow, signed off on the
   present limits and rebuilt from RTL with the present scripts for a second
   whole run that passed (runs/014-engine-eco-routed.rst).
-- The top through routing, its ECO and its whole sign-off run, SIGNOFF PASS,
+- The tile from a clean clone of 714916a through `make signoff`'s tile
+  part: the same database byte for byte as the signed-off one
+  (`08_final.odb` and all four views), in 66 min, and its own checks pass
+  (runs/019-engine-present-flow-signoff.rst).
+- The present flow's own top database, from RTL with the flow's scripts alone,
+  SIGNOFF PASS in its whole sign-off run (runs 019, 29 groups): setup +8.8 ps
+  at SS, hold +1.2 ps at FF, clock slew at most 46.5 ps, DRC 0 violations,
+  LVS, IR drop 1.787%; its scan, reset, utilization and Vt mix checks pass,
+  and its flat timing check misses (below).
+- The fifth tree through routing, its ECO and its whole sign-off run, SIGNOFF PASS,
   and both levels under the release bars (runs/017-engine-signoff-pass.rst):
   setup +4.8 ps at SS, hold +1.4 ps at FF, clock slew, port-register skew and
   every electrical limit, DRC (0 violations), LVS, IR drop 1.787%
@@ -123,7 +140,7 @@ Closed:
   new or resized cells or for nets left without wires. On the fifth tree it
   took 9 clock buffer twins for hold and 3 data cell twins for setup, routed
   no net, and took 11.5 min (runs 016).
-- Own checks on the top's ECO database: scan shift through 9 of 9 chains and
+- Own checks on the fifth tree's ECO database: scan shift through 9 of 9 chains and
   32,005 flip-flops, the four-state reset check, utilization 53.6%, Vt mix
   (SLVT 2.9%, RVT 88.9%), and flat timing of the top with its eight tiles in
   both modes at SS and FF (setup +4.9 ps, hold +1.4 ps) (runs 016).
@@ -134,35 +151,42 @@ Closed:
   the fifth tree's ECO database.
 
 Open:
-- `make signoff` has not run from a clean clone, and does not fit in six
-  hours. The tile takes about an hour (its route 77 min on six threads), the
-  top's stages to global route about 2 h 40 min (the global-route stage alone
-  2 h), its detailed route 3 h 49 min in the single-step passes of runs 018
-  (4 h 24 min with the router's own schedule, runs 015), and the sign-off run
-  about 2 h, about eight and a half hours in all. Attempts on the detailed
-  route: the fourth tree's SRAM clock pins and split gate groups (5 h 13 min,
-  runs 013), the fifth tree's slew repair (4 h 29 min, runs 015), placement
-  density 0.45 (first pass 51 against 58 min, runs 016), sparser M1 to M2 vias
-  and larger router cells, neither of which cut the first pass (runs 017), and
-  passes after the first that rework only the nets at markers, which cut the
-  route by 35 min and 9 CPU hours (runs 018) and are now the flow's. The
-  markers sit in the dense channels, whose workers cost most in every pass.
-  Attempts on the global-route stage, which spends most of its time in hold
-  repair on global-route wires at 2.5 to 4.3 s for each endpoint under the
-  margin: the round in the router's incremental mode and three congestion
-  iterations (runs 017), the first round on placement estimates (60 min
-  instead of 119, but 1,895 hold buffers against 309 and less hold margin,
-  not taken), and all of hold in the second round (runs 018).
-- The signed-off top database was built in stages from snapshots (tree stage
-  of 8eccc56, global route of f5f65ee, detailed route of b4a9120, final stage,
-  ECO of 21408aa) on a placement made before the stages read their wires ahead
-  of their constraints (172ee35). The present flow's own tree, from RTL
-  through the ECO with the scripts of dd1f55c, has now been routed in single
-  steps, through the final stage and the ECO, which found nothing to repair
-  (setup +10.1 ps at SS, hold +1.2 ps at FF in the final stage, runs 018). Its
-  whole sign-off run was stopped after 87 min, in the IR drop analysis, with
-  25 groups passed and none failed, DRC, LVS and slack among them (runs 018).
-  It is not yet the signed-off database.
+- The present flow's top misses the flat timing check in func mode at SS by
+  2.4 ps of hold, on `scan_in[4]` into the first scan flip-flop of `u_tile4`
+  (runs 019). The tile's timing view carries no on-chip variation derate
+  (written with every derate at 1 it is the same byte for byte), so the top's
+  view of that path reads +4.9 ps. From 0f11286 the flow repairs hold at each
+  tile's clock pin against 18 ps of uncertainty instead of 8 in its own mode;
+  sign-off's modes are unchanged. The top of 0f11286 was built to its repaired
+  global route in the first sitting's build folder (runs 019); its detailed
+  route, final stage, ECO and sign-off have not run.
+- `make signoff` has not run to its end from a clean clone, and does not fit
+  in six hours. Measured parts: the tile 66 min (its route 49 min on six
+  threads, runs 019), the top's synthesis to tree about 40 min, its
+  global-route stage about 2 h, its detailed route 3 h 49 min in the
+  single-step passes of runs 018, final stage and ECO 20 min, and the top's
+  sign-off run 2 h (125 min at 11 jobs, runs 019): about nine hours in all.
+  Since 714916a the top's route stage is two make stages (`07_global`,
+  `07_route`), so `make signoff` stopped in the detailed route starts again
+  from the repaired global route; a first sitting from a clean clone of
+  714916a built the tile and passed its own checks (runs 019). Attempts on the
+  detailed route: the fourth tree's SRAM clock pins and split gate groups
+  (5 h 13 min, runs 013), the fifth tree's slew repair (4 h 29 min, runs
+  015), placement density 0.45 (first pass 51 against 58 min, runs 016),
+  sparser M1 to M2 vias and larger router cells, neither of which cut the
+  first pass (runs 017), passes after the first that rework only the nets at
+  markers, which cut the route by 35 min and 9 CPU hours (runs 018) and are
+  now the flow's, and a one-site pad beside every cell, which left 4% fewer
+  markers (runs 019). The markers sit in the dense channels of the register
+  file and the result buffer, whose workers cost most in every pass. Attempts
+  on the global-route stage, which spends most of its time in hold repair on
+  global-route wires at 2.5 to 4.3 s for each endpoint under the margin: the
+  round in the router's incremental mode and three congestion iterations
+  (runs 017), the first round on placement estimates (60 min instead of 119,
+  but 1,895 hold buffers against 309 and less hold margin, not taken), and all
+  of hold in the second round (runs 018). The margin itself follows the
+  scatter between global-route and extracted wires (standard deviation 5.3 ps,
+  1% point -16 ps, runs 019).
 
 Weaknesses that stand:
 - The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
