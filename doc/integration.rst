@@ -428,6 +428,20 @@ delay to every arc. The kit ships only a typical Liberty view of both SRAM
 macros and no layout for them. Timing through the SRAMs therefore carries a
 10% derate and is an estimate, and their cells are empty in the GDS.
 
+The timing models carry no on-chip variation derate. ``write_timing_model``
+leaves it out: the tile's SS view written with the tile's 5% derates and again
+with every derate set back to 1 is the same byte for byte (runs 019). A hold
+or setup constraint at an input pin of a model folds in the block's own clock
+latency and input path without their 5%, so a path from outside that ends
+inside the block times optimistic by up to about 5% of that latency in the
+model: for the top, whose registers see ``clk`` 548 ps after the pin on
+average at SS in the present flow's database (runs 019), that is up to about
+27 ps. Inside the engine this is why the flat timing check of the present
+flow's database misses by 2.4 ps of hold at SS where the top's view of the
+tile reads +4.9 ps; the flow now repairs hold into the tiles against 10 ps
+more uncertainty (0f11286). Chip integration should time the engine's input
+ports with the same allowance, or flat.
+
 Vt mix and leakage
 ==================
 
@@ -450,8 +464,17 @@ ECO of 21408aa) on a placement made before the stages read their wires ahead
 of their constraints. A rebuild from the present scripts places the top
 differently, and that tree has not been routed or signed off (runs 016). The
 whole flow does not yet fit in one six-hour run: it takes about nine hours,
-of which the top's detailed route takes four and a half and its global-route
-stage two (runs 017).
+of which the top's detailed route takes nearly four (runs 018), its
+global-route stage two and the top's sign-off run two (runs 019).
+
+The present flow's own top database, made from RTL by the flow's scripts
+alone, passes its whole sign-off run (runs 019: setup +8.8 ps at SS, hold
++1.2 ps at FF) and its scan, reset, utilization and Vt checks, but misses the
+flat timing check in func mode at SS by 2.4 ps of hold, on ``scan_in[4]`` into
+the first scan flip-flop of ``u_tile4``, because of the models' missing derate
+described under Hand-off views. It is therefore not the database handed over.
+The flow's fix (0f11286) has been built to the top's repaired global route
+and not yet routed or signed off.
 
 The following weaknesses also stand.
 

@@ -245,4 +245,39 @@ route of runs 018 ran exactly this way (from ``07_global.odb``).
 make signoff in sittings
 ------------------------
 
-@@SITTING@@
+``make signoff`` cannot end inside one session at about nine hours, so it is
+being run in sittings on one build folder, which the content stamps let a later
+sitting take up.
+
+First sitting: a clean clone of 714916a with an empty ``build/``
+(``/var/cache/kpc/rel``), ``make signoff`` started at 00:45:53 UTC. The
+tile's part, with the wall time of each stage:
+
+.. code-block:: text
+
+   01_synth 49 s, 02_floorplan 20 s, 03_pins 16 s, 04_pdn 42 s, 05_place 208 s, 06_cts 347 s,
+   07_route 2,917 s (six threads), 08_final 242 s, abstract views 99 s
+   tile_build: exit 0 after 3944 s
+   tile_checks: exit 0 after 442 s     (scan 1 of 1 chain, reset check, utilization, Vt mix)
+   tile_signoff: exit 0 after 2192 s   SIGNOFF PASS kpc_tile: 28 passed; record 19 of 19 items passed
+
+The tile's ``08_final.odb`` (hash 78f723b0...) and its four views are the same
+bytes as the signed-off tile's, so the flow rebuilds the tile exactly, and its
+sign-off figures agree with runs/signoff.csv. The top's synthesis (82 s)
+ran, and the top's build was stopped at 02:09 in its placement stage, once the
+flat timing miss above had a fix that changes the top's constraints; the
+sitting's ``make`` ended with exit 2 at 02:28 (6,140 s), its top parts not
+run.
+
+The top of 0f11286 then went on in the same build folder from a clone of
+that commit (``make kpc_engine-global``, started 02:10): the tile and the
+top's synthesis were taken up unchanged by their stamps, and the top's stages
+from the floorplan on ran again because the constraints changed.
+
+@@TOPC1@@
+
+What is left for ``make signoff`` in a clone of a later commit whose flow
+inputs are those of 0f11286, on this build folder: the top's detailed route
+(about 3 h 50 min), final stage and ECO (20 min), both sign-off runs, the own
+checks and the views (about 2 h). That does not fit with the route in one
+session either, so it takes two more sittings.

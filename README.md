@@ -115,8 +115,9 @@ Closed:
   whole run that passed (runs/014-engine-eco-routed.rst).
 - The tile from a clean clone of 714916a through `make signoff`'s tile
   part: the same database byte for byte as the signed-off one
-  (`08_final.odb` and all four views), in 66 min, and its own checks pass
-  (runs/019-engine-present-flow-signoff.rst).
+  (`08_final.odb` and all four views), in 66 min; its own checks pass and its
+  sign-off run gives SIGNOFF PASS with figures that agree with
+  runs/signoff.csv (runs/019-engine-present-flow-signoff.rst).
 - The present flow's own top database, from RTL with the flow's scripts alone,
   SIGNOFF PASS in its whole sign-off run (runs 019, 29 groups): setup +8.8 ps
   at SS, hold +1.2 ps at FF, clock slew at most 46.5 ps, DRC 0 violations,
@@ -169,7 +170,8 @@ Open:
   Since 714916a the top's route stage is two make stages (`07_global`,
   `07_route`), so `make signoff` stopped in the detailed route starts again
   from the repaired global route; a first sitting from a clean clone of
-  714916a built the tile and passed its own checks (runs 019). Attempts on the
+  714916a built the tile byte for byte as signed off, and its own checks and
+  its sign-off run passed (runs 019). Attempts on the
   detailed route: the fourth tree's SRAM clock pins and split gate groups
   (5 h 13 min, runs 013), the fifth tree's slew repair (4 h 29 min, runs
   015), placement density 0.45 (first pass 51 against 58 min, runs 016),
@@ -209,8 +211,8 @@ OpenROAD flow's ASAP7 platform at `$FLOW_HOME/platforms/asap7`, used in place.
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). On a clean clone of
-commit 0067465 with an empty HOME, beside a release sign-off run, it passed in
-24 minutes (1,427 s).
+commit 0f11286 with an empty HOME, beside the top's build and a tile sign-off
+run, it passed in 22 minutes (1,318 s).
 
 | command | what it does |
 |---|---|
