@@ -232,6 +232,38 @@ inputs goes: ``column_agg_weight[29]_reg`` on the register tree launches at
 clock gate captures at 370 ps, so 20 ps of the 38.9 ps clock-to-output go to
 the gated branch's later clock.
 
+Where the hold buffers go
+-------------------------
+
+The present flow's database holds 6,666 hold buffers in 4,054 chains
+(``/var/cache/kpc/s14/holdsinks.py`` on ``09_eco.odb``, following each chain to
+the pins it finally drives): 2,104 chains end at a scan input (``SI``), 1,385
+at the ``A`` input of a logic cell, 545 at SRAM pins (364 at
+``fakeram_256x128``, 181 at ``fakeregfile_128x64``), 163 at a flip-flop's
+``D``, and the rest at other logic inputs. Half of the chains so serve the scan
+shift paths, whose hold slack the later clock of a gated branch takes (the
+path read above). The chains are stitched by location at placement, before
+the tree stage copies the clock gates, so neighbouring flip-flops on the
+register tree and on a gate copy's branch follow each other. Stitching each
+band's flip-flops by their gated clock, so that a chain leaves a branch as
+seldom as it can, is a cause-level way to fewer hold buffers in the dense
+channels and fewer endpoints for the global-route stage's repair.
+
+A trial stitched each band's flip-flops by clock net, the groups in the order
+of their mean position along the band (``/var/cache/kpc/s14/scan``, the flow
+of 0f11286 otherwise, the first sitting's tile views): through the tree stage
+it ended with 3,866 hold buffers against 5,187 for the same flow stitched by
+location (``scanstat.py`` on both ``06_cts.odb``), 34,974 cells against
+36,285, but the nets into scan inputs grew from 31,551 to 52,103 um of half
+perimeter, since a chain now runs back along its band once for each group.
+On global-route wires the global-route stage then opened at setup -261.6 ps
+(TNS -24,434.8 ps) at SS against -91.3 ps for the same flow stitched by
+location; the flow times the scan paths at the core clock, since scan_en is
+free in its mode, so the long scan wires are the likely cause, which was not
+read further. The trial was stopped there and is not taken. A stitch that
+keeps each hop short, grouping by clock net only within a short window of the
+band, has not been tried.
+
 The route stage in two halves
 -----------------------------
 
