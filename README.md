@@ -185,8 +185,11 @@ Open:
   global-route wires at 2.5 to 4.3 s for each endpoint under the margin: the
   round in the router's incremental mode and three congestion iterations
   (runs 017), the first round on placement estimates (60 min instead of 119,
-  but 1,895 hold buffers against 309 and less hold margin, not taken), and all
-  of hold in the second round (runs 018). The margin itself follows the
+  but 1,895 hold buffers against 309 and less hold margin, not taken), all
+  of hold in the second round (runs 018), and scan chains stitched by clock
+  net, since half of the hold buffer chains end at scan inputs (25% fewer hold
+  buffers after the tree stage, but 65% longer scan nets and setup -261.6 ps
+  at SS on global-route wires; stopped, runs 019). The margin itself follows the
   scatter between global-route and extracted wires (standard deviation 5.3 ps,
   1% point -16 ps, runs 019).
 
