@@ -306,7 +306,30 @@ that commit (``make kpc_engine-global``, started 02:10): the tile and the
 top's synthesis were taken up unchanged by their stamps, and the top's stages
 from the floorplan on ran again because the constraints changed.
 
-@@TOPC1@@
+The top's stages, with their wall times (``make kpc_engine-global``, 8,408 s
+in all, 02:10 to 04:30 UTC, beside the trials of this record):
+
+.. code-block:: text
+
+   02_floorplan 17 s, 03_pins 14 s, 04_pdn 245 s, 05_place 1,001 s, 06_cts 1,337 s, 07_global 5,789 s
+   06_cts:       36,285 cells; SS WNS +1.1 ps, FF worst hold -0.5 ps (placement estimates)
+   07_global:    1,071 endpoints under the hold margin at the first repair (1,498 in runs 016)
+   07_repair:    37,607 cells, 8 hold buffers; SS WNS -6.6 ps, FF worst hold +6.1 ps
+   07_hold:      302 endpoints, 179 hold buffers; 37,786 cells
+   07_slew:      37,817 cells; SS WNS -25.8 ps, TNS -324.4 ps; FF worst hold +6.1 ps (global-route wires)
+
+The flow's own reports are in its mode, so the hold figures include the 10 ps
+more at the tiles' clock pins. The global-route stage took 96 min against 119
+in runs 016, with fewer endpoints under the margin in its first round. The
+tree differs from runs 016's (31,079 cells before its repair against 30,963),
+since the constraints that placement and the tree stage read changed. Read
+in sign-off's func mode on a fresh global route of ``07_global``
+(``/var/cache/kpc/s14/scat/c1_scan.tcl``), the paths from the scan inputs into
+the tiles have +49.5 ps of hold at FF and +90.0 ps at SS at least
+(``scan_in[6]``), and ``scan_in[4]`` +113.5 ps at SS: the port's reference
+clock now arrives at 565.2 ps at SS against 493.7 ps, so on this tree the
+margin comes mostly from the tree, not from new buffers. Whether the flat
+check passes is known only once this top is routed and extracted.
 
 What is left for ``make signoff`` in a clone of a later commit whose flow
 inputs are those of 0f11286, on this build folder: the top's detailed route

@@ -488,5 +488,23 @@ is linked from the first column.
      - 0
      - 0
      - 3775.4
+   * - :doc:`019-engine-present-flow-signoff`, make signoff's first sitting: the top of 0f11286 (hold into the tiles against 10 ps more uncertainty) to its repaired global route, 96 min for the global-route stage
+     - kpc_engine
+     - 07_global, after the hold and slew rounds
+     - -25.8
+     - -324.4
+     - 6.1
+     - 0
+     - -
+     - 6049.8
+   * - :doc:`019-engine-present-flow-signoff`, scan chains stitched by clock net within each band, stopped at the global-route stage's first report (not taken)
+     - kpc_engine
+     - 07_global, first report
+     - -261.6
+     - -24434.8
+     - -10.4
+     - -
+     - -
+     - -
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

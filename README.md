@@ -163,8 +163,9 @@ Open:
   route, final stage, ECO and sign-off have not run.
 - `make signoff` has not run to its end from a clean clone, and does not fit
   in six hours. Measured parts: the tile 66 min (its route 49 min on six
-  threads, runs 019), the top's synthesis to tree about 40 min, its
-  global-route stage about 2 h, its detailed route 3 h 49 min in the
+  threads, runs 019), the top's synthesis to tree about 45 min, its
+  global-route stage 96 to 119 min (runs 019 and 016), its detailed route
+  3 h 49 min in the
   single-step passes of runs 018, final stage and ECO 20 min, and the top's
   sign-off run 2 h (125 min at 11 jobs, runs 019): about nine hours in all.
   Since 714916a the top's route stage is two make stages (`07_global`,
