@@ -71,12 +71,13 @@ with a 10% derate and are estimates.
 The top's own logic came out at 22,996 cells at synthesis against the
 requirements' estimate of 17,000, with `LANES` at its maximum. The
 specification (doc/plan.rst, Cell accounting) shows by unit where the cells sit
-and how the count grows to 37,759 in the fifth tree's database: 6,379 hold buffers, 4,418
-cells of the clock tree with its branches, gate copies and their enable gates,
-and 5,149 port, placement, repair and scan buffers, against the 1,362
-synthesis buffers that placement takes out. The present flow's database grows the same way to 38,072: 6,666 hold
-buffers, 4,399 cells of the tree, gate copies and enable gates, and 5,194
-port, placement, repair and scan buffers (`make cell-growth`, runs 019).
+and how the count grows to 37,759 in the fifth tree's database: 6,379 hold
+buffers, 4,418 cells of the clock tree with its branches, gate copies and their
+enable gates, and 5,149 port, placement, repair and scan buffers, against the
+1,362 synthesis buffers that placement takes out. The present flow's database
+grows the same way to 38,072: 6,666 hold buffers, 4,399 cells of the tree, gate
+copies and enable gates, and 5,194 port, placement, repair and scan buffers
+(`make cell-growth`, runs 019).
 
 ## Vt mix and leakage
 
