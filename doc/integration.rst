@@ -132,8 +132,11 @@ Clocks and port timing
      - 10 ns (100 MHz)
      - 10 ns
 
-The two clocks are asynchronous, and the block needs no phase or frequency
-relation between them. The register port crosses between them through
+The two clocks are asynchronous. The only relation that the block needs
+between them is the minimum low time of ``cfg_rst_n``, which is counted in
+cycles of both clocks (see `Resets`_). ``clk`` may stop and restart between
+edges at any time. Register accesses then wait for it, and the minimum of
+``cfg_rst_n`` still applies. The register port crosses between them through
 two-flop synchronizers, and the constraints bound every path between the
 domains to one ``clk`` period. If the NPU derives ``cfg_clk`` from ``clk``, it
 still delivers ``cfg_clk`` at its own pin. The constraints allow 28 ps of
@@ -289,14 +292,16 @@ Resets
      - 4 cycles of ``clk``
    * - ``cfg_rst_n``
      - ``cfg_clk``
-     - 3 cycles of ``cfg_clk``
+     - 3 cycles of ``cfg_clk`` and 4 cycles of a running ``clk``
 
 Both resets are active low and may change at any time. Each is synchronized by
 two flip-flops in its own domain, and every register resets synchronously, so
-a reset takes effect only while its clock runs. When both are asserted, each
-must meet its own minimum, in any order and overlap. The ports' behaviour
-around a reset and the fate of a register access that meets one are given in
-the Resets section of :doc:`interface`.
+a reset takes effect only while its clock runs. At power-up, ``rst_n`` is
+released only after ``cfg_rst_n`` has been low for its minimum with
+``cfg_clk`` running. After that, when both are asserted, each must meet its
+own minimum, in any order and overlap. The ports' behaviour around a reset
+and the fate of a register access that meets one are given in the Resets
+section of :doc:`interface`.
 
 After ``rst_n`` the gather unit restarts the neighbor stream at a point
 boundary, and the weight source restarts at the first beat of a set, because

@@ -136,7 +136,8 @@ half of the output channels. After beat 1919 the count returns to 0, so loads
 of whole sets follow each other without a register access. ``WEIGHT_RESTART``
 and beats in flight meet in no defined order: a beat transferred within two
 cycles of the restart may take its row from either count, so a restart is
-written only while no load is in progress.
+written only while the weight source is paused, and it may abandon a partly
+loaded set.
 
 ``wgt_ready`` is 1 only while the engine is idle (``STATUS.BUSY`` is 0) and out
 of reset. It falls in the cycle after the ``START`` access is performed and
@@ -166,11 +167,13 @@ An access is a four-signal handshake on ``cfg_clk``. The master raises
 ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four
 stable until the cycle in which ``cfg_ack`` is 1. ``cfg_ack`` is 1 for exactly
 one cycle for each access. ``cfg_rdata`` is valid in that cycle and holds
-until the next acknowledge. For a write it returns the register as it stood
-before the write. It is 0 after ``cfg_rst_n``. If ``cfg_req`` is still 1 in the cycle after
-the acknowledge, a new access begins with the values present then. The
-latency is not fixed; it is at most 12 cycles of ``cfg_clk`` while ``clk``
-runs and neither domain is in reset.
+until the next acknowledge or ``cfg_rst_n``. For a write it returns the
+register as it stood before the write. It is 0 after ``cfg_rst_n``. If
+``cfg_req`` is still 1 in the cycle after the acknowledge, a new access
+begins with the values present then. The latency is not fixed. Counted from
+the cycle in which the access begins, it is at most 7 cycles of ``cfg_clk``
+plus 10 cycles of ``clk`` while neither domain is in reset. This bound
+includes the one-cycle uncertainty of both synchronizers.
 
 Each access is performed in the ``clk`` domain in a single ``clk`` cycle. A
 read returns the register as it stood in that cycle, and a write takes effect
@@ -256,8 +259,9 @@ starts a run of ``POINT_COUNT`` points, taken from the neighbor stream in
 arrival order. ``BUSY`` clears in the cycle after the last point's last result
 beat has entered the result buffer, or three cycles after the ``START``
 access if ``POINT_COUNT`` is 0. ``BUSY`` reads 1 from the first access that
-follows the ``START`` access. The results of the run may still be waiting on
-``res_data`` then.
+follows the ``START`` access and 0 from the cycle in which it clears. A
+``START`` performed in that cycle starts the next run, and ``wgt_ready`` then
+stays 0. The results of the run may still be waiting on ``res_data`` then.
 
 While ``BUSY`` is 1, writes to ``CONTROL``, ``POINT_COUNT``, ``CORR_SHIFT``,
 ``REQ_SHIFT``, ``KPOINT_*`` and ``TABLE`` are dropped and set
@@ -271,8 +275,8 @@ A ``CONTROL`` write with ``START`` set is also dropped, and sets
 ``WEIGHT_ROW`` is not 0 in the cycle in which the access is performed, or a
 beat is transferred in that cycle or the one before it. ``WEIGHT_RESTART`` in
 the same write is dropped with it. ``wgt_ready`` is 0 in the cycle after such
-an access, whether it was dropped or not, so no beat can slip in between the
-check and the run.
+an access, whether it was dropped or not, and after a dropped ``START`` only
+in that cycle. No beat can therefore slip in between the check and the run.
 
 Resets
 ======
@@ -296,17 +300,22 @@ through registers in the spine.
        weight row count, the ``clk`` side of the register handshake. Data
        registers and memory contents are kept.
    * - ``cfg_rst_n``
-     - 3 cycles of ``cfg_clk``
+     - 3 cycles of ``cfg_clk`` and 4 cycles of a running ``clk``
      - the ``cfg_clk`` side of the register port only
    * - both
-     - each its own minimum, in any order and overlap
+     - each its own minimum, in any order and overlap after power-up
      - as both rows
 
+At power-up, ``rst_n`` is released only after ``cfg_rst_n`` has been low for
+its minimum with ``cfg_clk`` running. After that, either reset may be asserted
+alone.
+
 Port behaviour around ``rst_n``: ``nbr_ready``, ``wgt_ready`` and ``res_valid``
-are 0 from the third rising edge of ``clk`` after ``rst_n`` falls until at
-least the fifth rising edge after it rises. An edge that meets the first
-synchronizer stage inside its setup and hold window can add one edge to
-either count. They enter reset one cycle before
+are 0 from the third rising edge of ``clk`` after ``rst_n`` falls. ``nbr_ready``
+and ``wgt_ready`` rise right after the fifth rising edge after ``rst_n`` rises,
+where their own rules allow it, and ``res_valid`` stays 0 until at least that
+edge. An edge that meets the first synchronizer stage inside its setup and
+hold window can add one edge to either count. They enter reset one cycle before
 the logic behind them and leave it one cycle after, so no beat is accepted or
 offered at an edge where that logic is in reset. Beats transferred before
 the ports entered reset are lost, as are results not yet transferred and a
@@ -317,7 +326,9 @@ Register port around resets:
 * ``cfg_ack`` is 0 from the third rising edge of ``cfg_clk`` after
   ``cfg_rst_n`` falls until at least the fifth rising edge after it rises,
   with the same one-edge uncertainty as the core ports. A request held across the
-  release is served normally.
+  release is served normally. ``cfg_rdata`` may change from the fall of
+  ``cfg_rst_n`` and reads 0 from the fourth rising edge of ``cfg_clk`` after
+  it, or the fifth with the same uncertainty.
 * ``cfg_rst_n`` during an access ends it without an acknowledge. The access
   is either performed completely or not at all.
 * ``rst_n`` during an access (one whose acknowledge comes after ``rst_n``

@@ -501,7 +501,9 @@ is performed a second time, and a read returns the second value. The
 before the reset, and the pause keeps a repeated access from changing that
 register under it for any ``cfg_clk`` period up to 13 ns. Done is raised only
 while the request is still seen, so a request that ``cfg_rst_n`` withdraws
-leaves no stray done behind.
+leaves no stray done behind. This holds only while ``cfg_rst_n`` meets its
+minimum low time, because the ``clk`` side must see the request fall before
+the next one is raised.
 
 Clocks
 ======
@@ -588,12 +590,12 @@ only through a register access and no access is performed for 31 cycles. When
 a reset begins, the reduction registers are already in reset while the tiles
 still run for two edges, so partials drained then are dropped.
 
-The minimum low times are 4 cycles of ``clk`` for ``rst_n`` and 3 cycles of
-``cfg_clk`` for ``cfg_rst_n``, as given in :doc:`interface`. One reset edge
-clears each pipeline, because every valid bit, pointer and counter has a
-synchronous reset. A reset clears the registers of its domain and keeps the
-memory contents, so ``rst_n`` frees the point slots and empties the result
-buffer.
+The minimum low times are 4 cycles of ``clk`` for ``rst_n``, and 3 cycles of
+``cfg_clk`` and 4 cycles of a running ``clk`` for ``cfg_rst_n``, as given in
+:doc:`interface`. One reset edge clears each pipeline, because every valid
+bit, pointer and counter has a synchronous reset. A reset clears the
+registers of its domain and keeps the memory contents, so ``rst_n`` frees
+the point slots and empties the result buffer.
 
 Scan
 ====
