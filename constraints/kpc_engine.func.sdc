@@ -9,13 +9,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# scan_en is held low in functional use.
+# scan_en is held low in functional use. In mode views, in which the hand-off timing models are written, it is timed
+# like any other input, and neither of the implementation flow's settings below applies.
 if {[info exists ::env(SDC_MODE)] && $::env(SDC_MODE) eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
 # The implementation flow reads this file with SDC_MODE unset and leaves scan_en free, so that the shift paths get
-# hold repair. Its setup to the flip-flops is judged in shift mode at 10 ns, so the flow does not time it at clk.
+# hold repair. Its setup to the flip-flops, the clock gates and the tiles is timed in sign-off's shift mode, where
+# scan_en has half of the 10 ns period as its budget, so the flow does not time it at clk.
 if {![info exists ::env(SDC_MODE)]} {
   set_false_path -setup -from [get_ports scan_en]
 }

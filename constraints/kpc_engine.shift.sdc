@@ -10,8 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# scan_en is held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed as an input with half of the shift period (port budgets below), so its paths to the scan
+# flip-flops' SE pins, the clock gates' test enables and the tiles' scan_en pins have setup and hold checks
 
 # clock domain crossings
 # The chains never cross between the domains, and the functional crossings keep the bound of the func mode scaled to

@@ -1,5 +1,5 @@
-# Modes come from SDC_MODE: func holds scan_en at 0, shift holds it at 1 with the clock at 10 ns, and the
-# implementation flow leaves it unset, so scan_en stays free and shift paths get hold repair. The hand-off timing
+# Modes come from SDC_MODE: func holds scan_en at 0, shift times scan_en as an input with the clock at 10 ns, and
+# the implementation flow leaves it unset, so scan_en stays free and shift paths get hold repair. The hand-off timing
 # views are written in mode views, which has no port drivers because write_timing_model adds the clock driver's delay
 # to every arc.
 if {[info exists ::env(SDC_MODE)]} {
@@ -34,14 +34,15 @@ if {$sdc_mode eq "func"} {
   # scan_en is tied low by the top in functional use
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
-  # scan_en is held high while the chain shifts
-  set_case_analysis 1 [get_ports scan_en]
-} else {
+  # scan_en is an input like the others, with half of the 10 ns shift period, so its paths to every scan flip-flop's
+  # SE pin and to every clock gate's test enable are timed for setup and hold
+} elseif {$sdc_mode eq "flow"} {
   # scan_en switches only in shift mode, whose clock is 10 ns, so the flow gives its fanout ten core cycles and
   # keeps the hold check on the launch edge
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
+# In mode views scan_en is an input like the others, so the views' arcs at scan_en carry no multicycle.
 
 # port drivers and loads
 if {$sdc_mode ne "views"} {

@@ -273,7 +273,8 @@ hold is not checked on it.
      - holds ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` until
        ``cfg_ack`` and keeps ``cfg_clk`` running while an access is open.
    * - test controller
-     - holds ``scan_en`` at 0 in functional use and shifts at 10 ns.
+     - holds ``scan_en`` at 0 in functional use, shifts at 10 ns, and
+       drives ``scan_en`` within half of the shift period.
    * - NPU power grid
      - places the supply bumps as stated under `Supplies`_ and routes no
        signal over the block.
@@ -315,8 +316,9 @@ Scan
 The flow swaps every flip-flop for its scan twin and stitches nine chains by
 clock domain and location after global placement. Chains 0 to 7 are clocked
 by ``clk`` and chain 8 by ``cfg_clk``. In the ``shift`` mode both clocks run
-at 10 ns (100 MHz) with ``scan_en`` held at 1, and in functional use
-``scan_en`` is held at 0.
+at 10 ns (100 MHz), and ``scan_en`` is timed like the other inputs, with half
+of the period as its budget, to every scan flip-flop, clock gate test enable
+and tile. In functional use ``scan_en`` is held at 0.
 
 .. list-table::
    :header-rows: 1

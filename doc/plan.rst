@@ -605,8 +605,10 @@ placement, where the flow swaps every flip-flop for its scan twin. Chains 0 to
 7 are in the ``clk`` domain. Chain ``t`` enters tile ``t``'s single chain
 from ``scan_in[t]``, as the RTL connects it, and then runs through a share of
 the top flip-flops near that tile to ``scan_out[t]``. Chain 8 holds the
-``cfg_clk`` flip-flops. In the ``shift`` mode both clocks run at 10 ns with
-``scan_en`` held at 1. No chain ends on the first stage of a synchronizer.
+``cfg_clk`` flip-flops. In the ``shift`` mode both clocks run at 10 ns, and
+``scan_en`` is timed as an input with half of the period, so its tree to the
+SE pins, the clock gates' test enables and the tiles is checked for setup and
+hold. No chain ends on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1

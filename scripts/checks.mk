@@ -6,7 +6,7 @@ CHECK_DIR := build/checks
 CHECK_OPENROAD := openroad -exit -no_splash -threads 4
 CHECK_MACRO_MODELS := $(wildcard $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),macros/$(macro).v))
 
-.PHONY: check-always check-level check-scan check-xprop check-flat check-util check-vt check-faults
+.PHONY: check-always check-level check-scan check-xprop check-flat check-util check-vt check-faults check-faults-flat
 
 check-always:
 
@@ -85,3 +85,18 @@ check-faults:
 	@grep '^vt mix\|^CHECK' $(FAULT_DIR)/vt.log
 	@$(call expect_failure,MODE=func CORNER=SS TOP_NETLIST=build/kpc_engine/missing.v TILE_NETLIST=build/kpc_tile/$(CHECK_STAGE).v \
 	  TOP_SPEF=none TILE_SPEF=none sta -no_splash -exit scripts/flat_timing.tcl,flat timing without the top's netlist)
+
+# the flat timing check on a tile SPEF with every tenth net removed, which must fail on its unannotated drivers
+# It needs both sign-off runs' netlists and parasitics.
+FLAT_FAULT_FILES = $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(call flat_spef,kpc_engine,FF) $(call flat_spef,kpc_tile,FF)
+
+check-faults-flat:
+	@for path in $(FLAT_FAULT_FILES); do test -f $$path || { echo "check-faults-flat: missing $$path"; exit 1; }; done
+	@mkdir -p $(FAULT_DIR)/flat
+	@python3 scripts/faults/spef_drop_nets.py $(call flat_spef,kpc_tile,FF) $(FAULT_DIR)/flat/tile_sparse.spef
+	@$(call expect_failure,MODE=func CORNER=FF FLAT_WORK=$(FAULT_DIR)/flat TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  TILE_NETLIST=$(FLAT_TILE_NETLIST) TOP_SPEF=$(call flat_spef,kpc_engine,FF) TILE_SPEF=$(FAULT_DIR)/flat/tile_sparse.spef \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(FAULT_DIR)/flat/sparse.log 2>&1,flat timing with a tenth of the tile's nets unannotated)
+	@grep '^CHECK' $(FAULT_DIR)/flat/sparse.log
+	@grep -q '^CHECK .*,unannotated=[1-9][0-9]* ' $(FAULT_DIR)/flat/sparse.log \
+	  || { echo "check-faults-flat: the check did not fail on its unannotated drivers"; exit 1; }

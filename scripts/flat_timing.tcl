@@ -8,7 +8,7 @@ set label "flat_timing:$mode:$corner"
 
 proc finish {figure verdict} {
   global label top
-  puts "CHECK $label $top $figure setup>=0,hold>=0 $verdict"
+  puts "CHECK $label $top $figure setup>=0,hold>=0,unannotated=0 $verdict"
   exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
@@ -157,10 +157,12 @@ for mode in config.get("mode", []):
     report_parasitic_annotation
     set annotation [sta::redirect_string_end]
     puts $annotation
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
       puts "flat timing: no parasitic annotation report"
       finish error FAIL
     }
+    incr unannotated $partial
   }
 } message]} {
   puts "flat timing: $message"
@@ -178,8 +180,11 @@ puts [format "flat timing %s %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f p
   $mode $corner $setup $setup_total $hold $hold_total [llength $tiles] \
   [expr {$with_parasitics ? "" : ", no parasitics, ideal clocks"}]]
 
+# A driver that neither SPEF annotates is timed without its wire, which reads hold too well, so every driver must
+# be annotated.
 set figure [format "setup=%.1fps,hold=%.1fps" $setup $hold]
 if {!$with_parasitics} {
   finish $figure,no_parasitics FAIL
 }
-finish $figure [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
+puts "flat timing $mode $corner: $unannotated drivers unannotated or partly annotated"
+finish $figure,unannotated=$unannotated [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0 ? "PASS" : "FAIL"}]

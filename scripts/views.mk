@@ -12,10 +12,11 @@ views_sdc_kpc_engine_shift := constraints/kpc_engine.shift.sdc
 
 # timing models
 # They are written from a copy of the level's flow SDC without set_driving_cell, because write_timing_model adds the
-# clock port's driver delay to every arc. The tile is read in its views mode and the top with SDC_MODE unset, as
-# its own stages read it.
+# clock port's driver delay to every arc. Both levels are read in mode views, in which scan_en is timed like any
+# other input, so the models carry its setup and hold arcs, and the top's flow-only hold margin at the tiles' clock
+# pins stays out.
 views_model_mode_kpc_tile := views
-views_model_mode_kpc_engine :=
+views_model_mode_kpc_engine := views
 
 # the top links its tiles through the tile's own views
 views_macros_kpc_tile :=
