@@ -10,6 +10,7 @@ kpc_engine_cts_inputs := flow/kpc_engine/clock_procs.tcl flow/kpc_engine/sram_cl
 # The top's route stage runs in two halves (flow/flow.mk, route_halves): its global-route stage takes about two hours
 # and its detailed route nearly four, so a make stopped in the detailed route keeps the repaired global route.
 kpc_engine_route_halves := 1
+kpc_engine_detail_route_inputs := flow/kpc_engine/detail_route.tcl
 # the top's stages follow the content of the tile's views
 kpc_engine_views := $(foreach view,kpc_tile.lef kpc_tile_SS.lib kpc_tile_TT.lib kpc_tile_FF.lib,\
   $(or $(TILE_VIEWS),build/kpc_tile/abstract)/$(view))

@@ -48,7 +48,8 @@ endef
 # The global route with its repair rounds (07_global) and the detailed route (07_route) are then stages of their
 # own, each with its database and stamp, so that a make stopped in the detailed route starts again from the repaired
 # global route and not from the tree. Both halves run route.tcl: the first stops after writing 07_global.odb
-# (ROUTE_TO), the second opens it (ROUTE_FROM).
+# (ROUTE_TO), the second opens it (ROUTE_FROM). Files that only the detailed route reads (LEVEL_detail_route_inputs)
+# are followed by the second half's stamp alone.
 define route_halves
 $(1)_route_script := $$(firstword $$(wildcard flow/$(1)/route.tcl) flow/common/route.tcl)
 
@@ -64,8 +65,8 @@ build/$(1)/07_global.odb: build/$(1)/stamps/07_global
 	$$(call openroad_stage,$(1),07_global,$$($(1)_route_script),,ROUTE_TO=07_global)
 
 build/$(1)/stamps/07_route: build/$(1)/07_global.odb FORCE
-	@$(STAMP) $$@ $$($(1)_route_script) $$($(1)_route_inputs) $(FLOW_SHARED) $(FLOW_INPUTS_route) $$($(1)_config) \
-	  $$($(1)_sdc) $$($(1)_views) build/$(1)/stamps/07_global
+	@$(STAMP) $$@ $$($(1)_route_script) $$($(1)_route_inputs) $$($(1)_detail_route_inputs) $(FLOW_SHARED) \
+	  $(FLOW_INPUTS_route) $$($(1)_config) $$($(1)_sdc) $$($(1)_views) build/$(1)/stamps/07_global
 
 build/$(1)/07_route.odb: build/$(1)/stamps/07_route
 	$$(call openroad_stage,$(1),07_route,$$($(1)_route_script),,ROUTE_FROM=07_global)
