@@ -71,3 +71,8 @@ set_input_delay {*}$config_clock -max 5000 $config_inputs
 set_input_delay {*}$config_clock -min 0 $config_inputs
 set_output_delay {*}$config_clock -max 5000 $config_outputs
 set_output_delay {*}$config_clock -min 0 $config_outputs
+
+# scan_en also shifts chain 8, whose flip-flops are clocked by cfg_clk, and the crossing exceptions above leave its
+# hold there unchecked against clk alone
+set_input_delay {*}$config_clock -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$config_clock -min 0 -add_delay [get_ports scan_en]
