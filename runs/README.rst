@@ -506,5 +506,23 @@ is linked from the first column.
      - -
      - -
      - -
+   * - :doc:`020-scan-enable-timed`, the tile from an empty build folder (same bytes as the signed-off one), sign-off with scan_en timed in shift mode, --record
+     - kpc_tile
+     - 08_final, sign-off
+     - 11.1
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 3775.4
+   * - :doc:`020-scan-enable-timed`, the top of a234e86 from an empty build folder to its repaired global route, 82 min for the global-route stage
+     - kpc_engine
+     - 07_global, after the hold and slew rounds
+     - 1.9
+     - 0
+     - 4.4
+     - 0
+     - -
+     - 6049.3
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

@@ -8,22 +8,23 @@ per-layer weight set and returns 32 INT32 channels, one point every 256 cycles.
 The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
 (8 input channels and 16 matrix lanes each) and 17 SRAM macros.
 
-**Both levels give SIGNOFF PASS, but release 1.0 is not cut, and the
-present flow's top misses one own check.** The tile passes its whole sign-off
-run (runs/014-engine-eco-routed.rst), and a clean clone of 714916a rebuilt it
-from RTL byte for byte (runs/019-engine-present-flow-signoff.rst). The top
-database that the present flow made from RTL alone (tree and global route of
-runs 016, detailed route in the single-step passes of runs 018, final stage
-and ECO) passes its whole sign-off run (runs 019, 29 groups, 125 min): setup
-+8.8 ps at SS, hold +1.2 ps at FF, DRC and LVS clean, IR drop 1.787%. The
-flat timing check of the whole engine misses on it by 2.4 ps of hold at SS, on
-`scan_in[4]` into `u_tile4`, because the tile's timing view carries no
-on-chip variation derate; the flow now repairs hold into the tiles against
-10 ps more uncertainty (0f11286), and that top is being rebuilt. The hand-off
-views, the Vt and leakage tables and the integration notes still describe
-the fifth tree's database (runs 016 and 017), which passes every check but
-was built in stages from snapshots. `make signoff` does not fit in six hours
-(about nine), and has not yet run to its end from a clean clone.
+**The tile gives SIGNOFF PASS with `scan_en` timed in shift mode; the top
+has not yet been signed off with it, and release 1.0 is not cut.** Sign-off's
+shift mode now times `scan_en` as an input with half of the 10 ns period at
+both levels, where it used to hold it at 1 and so timed none of its paths
+(runs/020-scan-enable-timed.rst). The tile, rebuilt from RTL in an empty build
+folder byte for byte as signed off, passes its whole sign-off run with it. The
+top's last whole sign-off run (runs/019-engine-present-flow-signoff.rst, 29
+groups: setup +8.8 ps at SS, hold +1.2 ps at FF, DRC and LVS clean, IR drop
+1.787%) held `scan_en` at 1 in shift mode, and that database missed the flat
+timing check by 2.4 ps of hold at SS, on `scan_in[4]` into `u_tile4`, because
+the tile's timing view carries no on-chip variation derate. The flow now
+repairs hold into the tiles against 10 ps more uncertainty (0f11286); its top
+was rebuilt from RTL on this machine (runs 020) and has not yet been through
+sign-off or the flat check. The hand-off views of the top, the Vt and leakage
+tables and the integration notes' figures still describe the fifth tree's
+database (runs 016 and 017). `make signoff` does not fit in six hours, and has
+not yet run to its end from a clean clone.
 
 ![routed top level](doc/images/kpc_engine_final.png)
 
@@ -38,20 +39,20 @@ fills the channels at the centre and the result buffer the block east of
 
 ## Targets and results
 
-The tile's figures come from its whole sign-off run on the present limits and
-scripts (the tile rebuilt at commit f5f65ee, runs/014-engine-eco-routed.rst),
-which passed; a clean clone of 714916a gives the same database byte for byte
-(runs 019). The top's come from the latest whole run: the sign-off run of the
-present flow's ECO database, made from RTL by the flow of dd1f55c (the tree
-and global route of runs 016, whose scripts are unchanged there) and judged
-from a scratch checkout (runs/019-engine-present-flow-signoff.rst), which
-passed. Figures that rest on the SRAM macros use the kit's typical-only views
-with a 10% derate and are estimates.
+The tile's figures come from its whole sign-off run with `scan_en` timed in
+shift mode (runs/020-scan-enable-timed.rst), which passed. The top's come from
+its latest whole run: the sign-off run of the present flow's ECO database,
+made from RTL by the flow of dd1f55c and judged from a scratch checkout
+(runs/019-engine-present-flow-signoff.rst), which passed with `scan_en` held
+at 1 in shift mode, so no mode timed `scan_en` there. Figures that rest on the
+SRAM macros use the kit's typical-only views with a 10% derate and are
+estimates.
 
 | target | specification | tile | top |
 |---|---|---|---|
 | setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps clock | +11.1 ps | +8.8 ps |
 | hold at FF | 8 ps uncertainty | +5.9 ps | +1.2 ps |
+| `scan_en` in shift mode, half of 10 ns | setup and hold in every mode | setup +3,426.4 ps at SS, hold +10.3 ps at FF | not timed in that run (held at 1) |
 | clock slew at TT | 60 ps | pass | pass (worst 46.5 ps) |
 | port-register skew | 46.9 ps of the mean | pass | pass |
 | signal slew, capacitance, fanout | Liberty limits | pass | pass (13 of 13 items) |
@@ -64,8 +65,8 @@ with a 10% derate and are estimates.
 | static IR drop | 0.6% in the tile, 2.4% at the top | 0.26% | 1.787% (pessimistic: each memory draws its Liberty power plus the requirements' figure) |
 | Vt mix after route | SLVT at most 25%, RVT at least 35% | RVT 96.2%, SLVT 2.4% | RVT 88.5%, SLVT 3.2% |
 | DRC and LVS | clean | pass | pass (0 violations), LVS pass |
-| own checks | scan shift, four-state reset, flat timing, utilization, Vt mix | scan 1 of 1 chain; reset check passes | scan 9 of 9 chains, reset check, utilization and Vt mix pass; flat timing passes in both modes at FF and in shift mode at SS, and **fails in func mode at SS: hold -2.4 ps** (`scan_in[4]` into `u_tile4`) |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | |
+| own checks | scan shift, four-state reset, flat timing, utilization, Vt mix | scan 1 of 1 chain, utilization 58.5% and Vt mix pass; reset check passes | scan 9 of 9 chains, reset check, utilization and Vt mix pass; flat timing passes in both modes at FF and in shift mode at SS, and **fails in func mode at SS: hold -2.4 ps** (`scan_in[4]` into `u_tile4`) |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control (two survivors, below) | |
 | coverage | 90% of lines and branches | 100% of lines and branches | |
 
 The top's own logic came out at 22,996 cells at synthesis against the
@@ -204,6 +205,17 @@ Weaknesses that stand:
   the specified minimum would expose.
 - The eight tile and column instantiations are written out longhand in
   rtl/top/kpc_engine.sv.
+- Two control mutants of the tile survive its bench in sign-off's present
+  draw (runs 020), and by reasoning from the RTL no legal input reaches
+  either; neither is proven, and no test kills them. `matrix.valid` stuck at
+  1 (rtl/tile/kpc_tile_matrix.sv, line 31) lets the partial sums update in
+  every cycle, but `mat_valid` is 0 within a pass only for the pad kernel
+  point's 16 rows, whose requantized values are 0 because the pad's weight is
+  forced to 0, and idle cycles are overwritten by the next pass's first rows.
+  `aggregate.accumulate_last` stuck at 1 (rtl/tile/kpc_tile_aggregate.sv,
+  line 61) writes running totals into the requantize bank of the pair being
+  aggregated in every cycle, but the matrix stage reads the other bank then,
+  and the last write is the same as without the mutant.
 
 ## Tools
 
@@ -216,15 +228,15 @@ OpenROAD flow's ASAP7 platform at `$FLOW_HOME/platforms/asap7`, used in place.
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). On a clean clone of
-commit 0f11286 with an empty HOME, beside the top's build and a tile sign-off
-run, it passed in 22 minutes (1,318 s).
+commit a234e86 with an empty HOME, beside the top's global-route stage and a
+tile sign-off run, it passed in 18 minutes (1,059 s).
 
 | command | what it does |
 |---|---|
 | `make ci` | model self-check; `signoff run --only lock,design,bench,coverage,mutants`; the tile through placement; `signoff run --early` on the placed tile and the synthesized top; the floorplan and scan check |
 | `make signoff` | both levels from RTL to GDS, the top through its routed ECO; both sign-off runs, every own check and the views; fails unless every part passes (status and times in build/status/) |
 | `make LEVEL-STAGE` | a level (`kpc_tile`, `kpc_engine`) up to a stage (`synth`, `floorplan`, `pins`, `pdn`, `place`, `cts`, `route`, `final`, and `eco` for the top), one database a stage in build/LEVEL/ |
-| `make kpc_engine-global` | the top's global-route stage alone, to its repaired global route (build/kpc_engine/07_global.odb); the top's route stage runs in two halves, so `make` stopped in the detailed route starts again from this database |
+| `make kpc_engine-global` | the top's global-route stage alone, to its repaired global route (build/kpc_engine/07_global.odb); the top's route stage runs in two halves, so `make` stopped in the detailed route starts again from this database, and a change to the detailed route's settings (flow/kpc_engine/detail_route.tcl) reruns only the detailed route and the stages after it |
 | `ROUTE_FROM=07_global make kpc_tile-route` | the tile's route stage, which runs in one session, started again from its repaired global route, detailed route only |
 | `ECO_FROM=09_eco_global make kpc_engine-eco` | a stopped ECO started again from its repaired database (build/kpc_engine/09_eco_global.odb): the nets without wires are routed |
 | `openroad -python -no_splash -exit scripts/drc_map.py DB REPORT...` | where a detailed-route pass left its markers (macro edges, standard-cell area, densest squares); the route writes one report a pass, reports/07_route_drc.rpt-N.rpt |
@@ -237,6 +249,7 @@ run, it passed in 22 minutes (1,318 s).
 | `make pictures` | the routed pictures in doc/images/ |
 | `make tile-feeds`, `make bump-feeds` | the supply feed points of each level's sign-off configuration |
 | `make check-scan`, `check-xprop`, `check-flat`, `check-util`, `check-vt`, `check-faults` | the project's own checks in scripts/, and each of them failing on a bad input |
+| `make check-faults-flat` | the flat timing check on a tile SPEF with every tenth net removed, which must fail on its unannotated drivers; needs both levels' sign-off parasitics |
 
 A stage reruns when the content of its inputs changes, not their dates.
 build/ may be a link to a cache folder.
