@@ -154,15 +154,43 @@ for mode in config.get("mode", []):
   if {$with_parasitics} {
     read_parasitics
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
-    puts $annotation
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers.} $annotation \
+        -> listed unannotated_pins partial]} {
       puts "flat timing: no parasitic annotation report"
       finish error FAIL
     }
-    incr unannotated $partial
+
+    # An output that drives no other pin, such as a clock tree's dummy load or an unused memory read bit, has no
+    # wire to annotate and no load, so it is counted apart. Every other driver must be annotated.
+    set unannotated $partial
+    set floating 0
+    set names [string trim $unannotated_pins]
+    if {[llength $names] != $listed} {
+      puts "flat timing: [llength $names] unannotated drivers listed, $listed counted"
+      finish error FAIL
+    }
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+      }
+      if {![llength $pin]} {
+        puts "flat timing: unannotated driver $name not found"
+        finish error FAIL
+      }
+      set net [$pin net]
+      if {$net ne "NULL" && ([llength [get_pins -quiet -of_objects $net]] > 1
+          || [llength [get_ports -quiet -of_objects $net]])} {
+        incr unannotated
+        puts "flat timing: $name has no parasitics"
+      } else {
+        incr floating
+        puts "flat timing: $name drives no other pin"
+      }
+    }
+    puts "flat timing: $listed unannotated and $partial partly annotated drivers, of which $floating drive no other pin"
   }
 } message]} {
   puts "flat timing: $message"
@@ -180,11 +208,10 @@ puts [format "flat timing %s %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f p
   $mode $corner $setup $setup_total $hold $hold_total [llength $tiles] \
   [expr {$with_parasitics ? "" : ", no parasitics, ideal clocks"}]]
 
-# A driver that neither SPEF annotates is timed without its wire, which reads hold too well, so every driver must
-# be annotated.
+# A driver with a net that neither SPEF annotates is timed without its wire, which reads hold too well.
 set figure [format "setup=%.1fps,hold=%.1fps" $setup $hold]
 if {!$with_parasitics} {
   finish $figure,no_parasitics FAIL
 }
-puts "flat timing $mode $corner: $unannotated drivers unannotated or partly annotated"
+puts "flat timing $mode $corner: $unannotated drivers with a net unannotated or partly annotated, $floating driving no other pin"
 finish $figure,unannotated=$unannotated [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0 ? "PASS" : "FAIL"}]
