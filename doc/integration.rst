@@ -7,8 +7,9 @@ Integration notes
 of the hardened tile ``kpc_tile`` and 17 SRAM macros. The NPU places two
 instances of the block, and they share no signal. The ports and registers are
 specified in :doc:`interface` and the architecture in :doc:`plan`. Layout
-figures are taken from the top's signed-off database, the ECO database of its
-fifth tree (runs 016), and from the tile's rebuild (runs 014).
+figures are taken from the top's ECO database that the present flow built
+from RTL (runs 020), and from the tile's signed-off database (runs 014, which
+runs 020 rebuilt byte for byte).
 
 .. list-table::
    :header-rows: 1
@@ -107,14 +108,14 @@ bumps are outside this budget.
      - run 005
    * - top
      - 2.4%
-     - 1.787% on the worse rail
-     - runs 017
+     - 1.786% on the worse rail
+     - runs 020
 
 In the top's analysis each memory draws the power of its Liberty view plus the
 requirements' figure at full rate, 1.2 mW for a 256x128 memory and 0.6 mW for
 a 128x64 register file, so the top's drop is pessimistic. The engine draws
-189.2 mW on the bench workload at TT, of which each tile counts with the
-10.3 mW of its own sign-off run (runs 017).
+189.4 mW on the bench workload at TT, of which each tile counts with the
+10.3 mW of its own sign-off run (runs 020).
 
 Clocks and port timing
 ======================
@@ -147,8 +148,8 @@ Insertion delay
 
 The insertion delay below runs from the clock pin to the clock pins of the
 registers, the SRAM macros and the tiles, on the rising edge. It was measured
-on the top's signed-off database (``09_eco`` of the fifth tree, runs 016) with
-its parasitics, and on the tile's signed-off database (runs 014) for the
+on the top's ECO database (``09_eco``, runs 020) with its parasitics, and on
+the tile's signed-off database (runs 014, rebuilt in runs 020) for the
 tile's own tree, with one corner loaded in each session and without the
 on-chip variation derate of the constraints (``make clock-latency``). Each
 entry gives the minimum, mean and maximum in ps.
@@ -163,24 +164,24 @@ entry gives the minimum, mean and maximum in ps.
      - FF
    * - top registers on ``clk``
      - 5,508
-     - 459.7, 526.0, 573.6
-     - 343.1, 391.0, 430.2
-     - 277.4, 315.0, 354.8
+     - 471.6, 546.6, 592.2
+     - 350.2, 403.1, 443.1
+     - 282.5, 323.7, 360.0
    * - ``fakeram_256x128`` (``clk``)
      - 8
-     - 459.3, 493.7, 508.0
-     - 345.4, 368.4, 378.6
-     - 279.6, 297.6, 305.9
+     - 465.6, 509.5, 531.1
+     - 350.3, 377.3, 390.5
+     - 283.7, 303.9, 312.2
    * - ``fakeregfile_128x64`` (``rclk``, ``wclk``)
      - 18
-     - 451.2, 487.4, 515.5
-     - 335.8, 362.4, 380.9
-     - 271.2, 291.8, 306.0
+     - 466.4, 518.9, 536.4
+     - 348.4, 383.3, 394.4
+     - 283.0, 308.1, 318.4
    * - tile ``clk`` pins
      - 8
-     - 300.6, 330.5, 342.7
-     - 221.6, 245.7, 255.7
-     - 176.7, 198.2, 209.7
+     - 315.4, 347.9, 359.6
+     - 231.6, 255.6, 265.0
+     - 182.9, 204.8, 215.4
    * - inside the tile, from its ``clk`` pin to its registers
      - 3,301
      - 226.8, 258.3, 274.4
@@ -188,13 +189,13 @@ entry gives the minimum, mean and maximum in ps.
      - 120.1, 137.0, 144.7
    * - top registers on ``cfg_clk``
      - 89
-     - 131.3, 196.1, 205.6
-     - 96.0, 138.3, 144.7
-     - 76.6, 106.5, 111.2
+     - 131.0, 197.4, 205.7
+     - 95.7, 139.3, 145.0
+     - 76.4, 107.3, 111.5
 
 The delay to a tile pin and the tile's own tree add, so at SS the tiles'
-registers receive ``clk`` about 527 to 617 ps after the pin, and the top's
-registers 460 to 574 ps after it.
+registers receive ``clk`` about 542 to 634 ps after the pin, and the top's
+registers 472 to 592 ps after it.
 
 Port budgets
 ------------
@@ -202,7 +203,7 @@ Port budgets
 Each port budget is counted from the mean arrival of its clock at the top's
 registers, not from the clock pin. The budgets therefore assume that the NPU's
 flip-flops on each interface receive the clock at that mean, which is about
-526 ps after the ``clk`` pin at SS in runs 016. The time left inside the block
+547 ps after the ``clk`` pin at SS in runs 020. The time left inside the block
 is the period less the budget and the 28 ps of setup uncertainty, before the
 setup time.
 
@@ -379,9 +380,9 @@ inverted, and a chain of even length delivers them as shifted in.
      - inverted
 
 The lengths are those reported by the scan stitch of both levels and traced
-through the signed-off netlists of the top (runs 016) and the tile (runs 014).
+through the signed-off netlists of the top (runs 020) and the tile (runs 014).
 The scan shift check passes through all nine chains and 32,005 flip-flops of
-the top's ECO database (runs 016).
+the top's ECO database (runs 020).
 
 Registers
 =========
@@ -441,13 +442,12 @@ with every derate set back to 1 is the same byte for byte (runs 019). A hold
 or setup constraint at an input pin of a model folds in the block's own clock
 latency and input path without their 5%, so a path from outside that ends
 inside the block times optimistic by up to about 5% of that latency in the
-model: for the top, whose registers see ``clk`` 548 ps after the pin on
-average at SS in the present flow's database (runs 019), that is up to about
-27 ps. Inside the engine this is why the flat timing check of the present
-flow's database misses by 2.4 ps of hold at SS where the top's view of the
-tile reads +4.9 ps; the flow now repairs hold into the tiles against 10 ps
-more uncertainty (0f11286). Chip integration should time the engine's input
-ports with the same allowance, or flat.
+model: for the top, whose registers see ``clk`` 547 ps after the pin on
+average at SS (runs 020), that is up to about 27 ps. Inside the engine the
+flow therefore repairs hold into the tiles against 10 ps more uncertainty
+than sign-off, and the flat timing check reads +20.3 ps of hold at SS on the
+handed-over databases. Chip integration should time the engine's input ports
+with the same allowance, or flat.
 
 Vt mix and leakage
 ==================
@@ -457,31 +457,14 @@ The threshold mix and the leakage of both levels are given in :doc:`leakage`.
 Known misses
 ============
 
-Both levels give SIGNOFF PASS on the databases handed over: the tile in its
-whole run of runs 014, the top (the fifth tree's ECO database) in its whole
-run of runs 017, with setup +4.8 ps at SS and hold +1.4 ps at FF, and every
-own check passes on the top's database (runs 016). Both pass the release bars
-of ``signoff run --release`` as well (runs 017). The engine is not released,
-because the top's database has not been rebuilt by one ``make signoff`` from a
-clean clone. The weaknesses below also stand.
-
-The signed-off top database was built in stages from snapshots of the flow
-(tree stage of 8eccc56, global route of f5f65ee, detailed route of b4a9120,
-ECO of 21408aa) on a placement made before the stages read their wires ahead
-of their constraints. A rebuild from the present scripts places the top
-differently, and that tree has not been routed or signed off (runs 016). The
-whole flow does not yet fit in one six-hour run: it takes about nine hours,
-of which the top's detailed route takes nearly four (runs 018), its
-global-route stage two and the top's sign-off run two (runs 019).
-
-The present flow's own top database, made from RTL by the flow's scripts
-alone, passes its whole sign-off run (runs 019: setup +8.8 ps at SS, hold
-+1.2 ps at FF) and its scan, reset, utilization and Vt checks, but misses the
-flat timing check in func mode at SS by 2.4 ps of hold, on ``scan_in[4]`` into
-the first scan flip-flop of ``u_tile4``, because of the models' missing derate
-described under Hand-off views. It is therefore not the database handed over.
-The flow's fix (0f11286) has been built to the top's repaired global route
-and not yet routed or signed off.
+Both levels give SIGNOFF PASS on the databases handed over, which the
+present flow built from RTL in one build folder (runs 020): the tile, the
+same bytes as its run of runs 014, and the top through its ECO, with setup
++3.4 ps at SS and hold +2.1 ps at FF, ``scan_en`` timed in the shift mode at
+both levels. Every own check passes on them, the flat timing check in both
+modes at SS and FF. The engine is not released, because ``make signoff`` has
+not been run as one command from a clean clone of a release commit, and no
+``signoff run --release`` has been made on these databases.
 
 The following weaknesses also stand.
 
@@ -493,3 +476,6 @@ The following weaknesses also stand.
   flag that only a reset shorter than the specified minimum would expose.
 * The eight tile and column instantiations are written out longhand in
   ``rtl/top/kpc_engine.sv``.
+* Two control mutants of the tile survive its bench (``matrix.valid`` and
+  ``aggregate.accumulate_last`` stuck at 1). By reasoning from the RTL no
+  legal input reaches either, but that is not proven.

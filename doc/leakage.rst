@@ -107,12 +107,13 @@ missing database and on a log without the summary line.
 Results
 =======
 
-The tables below were written by ``make vt-leakage`` in runs 016 from the
-tile's databases of its rebuild in runs 014 (``07_route`` before recovery,
-``08_final``, its signed-off stage, after it) and from the top's fifth tree
+The tables below were written by ``make vt-leakage`` in runs 020 from the
+tile's databases (``07_route`` before recovery, ``08_final``, its signed-off
+stage, after it), which are those of its rebuild in runs 014 byte for byte,
+and from the top that the present flow built from RTL in runs 020
 (``07_route`` before, ``09_eco``, its signed-off stage, after). The top's
-after state therefore includes the ECO stage's 12 Vt twins (9 clock buffers
-for hold and 3 data cells for setup), which the final stage's log does not
+after state therefore includes the ECO stage's 59 Vt twins (24 clock buffers
+for hold and 35 data cells for setup), which the final stage's log does not
 see.
 
 .. list-table:: Standard cells by threshold flavor
@@ -138,28 +139,28 @@ see.
      - 28,645
    * - kpc_engine
      - before
-     - 29,453 (78.0%)
-     - 6,840 (18.1%)
-     - 1,466 (3.9%)
-     - 37,759
+     - 29,568 (78.2%)
+     - 6,870 (18.2%)
+     - 1,393 (3.7%)
+     - 37,831
    * - kpc_engine
      - after
-     - 33,578 (88.9%)
-     - 3,094 (8.2%)
-     - 1,087 (2.9%)
-     - 37,759
+     - 33,659 (89.0%)
+     - 3,138 (8.3%)
+     - 1,034 (2.7%)
+     - 37,831
    * - whole engine
      - before
-     - 243,189 (91.1%)
-     - 15,112 (5.7%)
-     - 8,618 (3.2%)
-     - 266,919
+     - 243,304 (91.1%)
+     - 15,142 (5.7%)
+     - 8,545 (3.2%)
+     - 266,991
    * - whole engine
      - after
-     - 253,994 (95.2%)
-     - 6,326 (2.4%)
-     - 6,599 (2.5%)
-     - 266,919
+     - 254,075 (95.2%)
+     - 6,370 (2.4%)
+     - 6,546 (2.5%)
+     - 266,991
 
 .. list-table:: Leakage at TT (uW) and worst slack (ps)
    :header-rows: 1
@@ -196,44 +197,44 @@ see.
      - 5.9
    * - kpc_engine
      - before
-     - 3.87
-     - 17.00
-     - 19.90
-     - 40.78
+     - 3.89
+     - 16.97
+     - 18.91
+     - 39.76
      - 2191.30 (17)
-     - 2.9
+     - 0.1
      - 0.0
-     - -7.6
+     - -6.5
    * - kpc_engine
      - after
-     - 4.34
-     - 12.82
-     - 16.12
-     - 33.28
+     - 4.35
+     - 12.78
+     - 15.05
+     - 32.19
      - 2191.30 (17)
-     - 4.8
+     - 3.4
      - 0.0
-     - 1.4
+     - 2.1
    * - whole engine
      - before
-     - 27.61
-     - 25.60
-     - 123.29
-     - 176.49
+     - 27.62
+     - 25.56
+     - 122.29
+     - 175.47
      - 2191.30 (17)
-     - 2.9
+     - 0.1
      - 0.0
-     - -7.6
+     - -6.5
    * - whole engine
      - after
-     - 28.76
-     - 16.47
-     - 101.14
-     - 146.37
+     - 28.78
+     - 16.43
+     - 100.07
+     - 145.27
      - 2191.30 (17)
-     - 4.8
+     - 3.4
      - 0.0
-     - 1.4
+     - 2.1
 
 .. list-table:: Vt recovery in the final stage's log
    :header-rows: 1
@@ -247,9 +248,9 @@ see.
      - 11.1
      - 16.90 to 14.08
    * - kpc_engine
-     - 4,121 of 5,660
-     - 2.9
-     - 2231.48 to 2223.80
+     - 4,116 of 5,589
+     - 0.1
+     - 2230.46 to 2222.55
 
 .. list-table:: LVT / SLVT cells left after recovery, by reason (SS)
    :header-rows: 1
@@ -259,7 +260,7 @@ see.
      - kpc_engine
    * - drives a clock net
      - 0 / 0
-     - 2,636 / 3
+     - 2,654 / 10
    * - no RVT twin
      - 0 / 0
      - 0 / 0
@@ -268,21 +269,21 @@ see.
      - 0 / 0
    * - its RVT twin breaks the margin
      - 31 / 126
-     - 69 / 695
+     - 83 / 687
    * - given back with a path below the limit
      - 179 / 283
-     - 198 / 204
+     - 169 / 149
    * - stays on RVT in a further pass
      - 194 / 280
-     - 191 / 185
+     - 232 / 188
    * - left in total
      - 404 / 689
-     - 3,094 / 1,087
+     - 3,138 / 1,034
    * - setup at SS after a further pass (ps)
      - 10.2
-     - 4.8
+     - 3.4
 
-After recovery 27 endpoints of kpc_tile end below 25.0 ps at SS, and 19 of them have LVT or SLVT data cells on their worst path. After recovery 171 endpoints of kpc_engine end below 25.0 ps at SS, and 42 of them have LVT or SLVT data cells on their worst path.
+After recovery 27 endpoints of kpc_tile end below 25.0 ps at SS, and 19 of them have LVT or SLVT data cells on their worst path. After recovery 240 endpoints of kpc_engine end below 25.0 ps at SS, and 126 of them have LVT or SLVT data cells on their worst path.
 
 .. list-table:: Worst endpoints with LVT or SLVT cells after recovery (SS)
    :header-rows: 1
@@ -332,44 +333,44 @@ After recovery 27 endpoints of kpc_tile end below 25.0 ps at SS, and 19 of them 
      - 17.6
      - 2
    * - kpc_engine
-     - ``u_regfile.table_row[1].word_gate.gate_cell_copy7/ENA``
+     - ``push_data[198]_reg/D``
      - 5.1
-     - 3
+     - 5
    * - kpc_engine
-     - ``u_correlate.kernel_point[1].index[5]_reg/D``
-     - 6.4
+     - ``u_regfile.kernel_point[0].z_gate.gate_cell_copy5/ENA``
+     - 5.9
      - 6
    * - kpc_engine
-     - ``u_regfile.table_row[14].word_gate.gate_cell_copy7/ENA``
+     - ``u_regfile.kernel_point[4].xy_gate.gate_cell_copy12/ENA``
+     - 6.2
+     - 7
+   * - kpc_engine
+     - ``u_regfile.kernel_point[9].z_gate.gate_cell_copy7/ENA``
      - 6.5
-     - 3
+     - 6
    * - kpc_engine
-     - ``u_reduce.column_adder[1].sum[20]_reg/D``
-     - 7.2
-     - 10
+     - ``u_regfile.kernel_point[4].z_gate.gate_cell_copy5/ENA``
+     - 6.6
+     - 6
    * - kpc_engine
-     - ``u_correlate.kernel_point[1].first_row[20]_reg/D``
-     - 7.6
+     - ``u_correlate.kernel_point[0].first_row[24]_reg/D``
+     - 7.7
      - 1
    * - kpc_engine
-     - ``u_correlate.kernel_point[0].first_row[12]_reg/D``
-     - 7.9
-     - 1
+     - ``u_reduce.column_adder[2].sum[21]_reg/D``
+     - 8.0
+     - 13
    * - kpc_engine
-     - ``u_correlate.kernel_point[0].index[4]_reg/D``
-     - 9.9
-     - 8
-   * - kpc_engine
-     - ``u_correlate.kernel_point[1].coordinate_axis[0].value[4]_reg/D``
-     - 11.7
+     - ``u_correlate.kernel_point[0].coordinate_axis[1].value[13]_reg/D``
+     - 8.1
      - 17
    * - kpc_engine
-     - ``u_reduce.column_adder[2].sum[22]_reg/D``
-     - 11.8
-     - 14
+     - ``u_regfile.table_row[0].word_gate.gate_cell_copy7/ENA``
+     - 8.2
+     - 7
    * - kpc_engine
-     - ``u_correlate.kernel_point[0].index[3]_reg/D``
-     - 12.1
+     - ``u_reduce.column_adder[1].sum[20]_reg/D``
+     - 8.2
      - 11
 
 Tile
@@ -393,21 +394,20 @@ the leakage further. The recovery stops on the drain's partial sums
 Top
 ---
 
-At the top the recovery lowers the standard cell leakage at TT from 40.78 to
-33.28 uW, next to 2,191.3 uW in the SRAM macros. The routed database meets
-setup at SS by 2.9 ps, under the 10 ps margin, so the recovery takes that
-slack as its limit. The ECO stage's twins then bring setup to +4.8 ps in this
+At the top the recovery lowers the standard cell leakage at TT from 39.76 to
+32.19 uW, next to 2,191.3 uW in the SRAM macros. The routed database meets
+setup at SS by 0.1 ps, under the 10 ps margin, so the recovery takes that
+slack as its limit. The ECO stage's twins then bring setup to +3.4 ps in this
 reading (+5.1 ps in the flow's own report, which reads the flow's constraints)
-and hold at FF from -7.6 ps on the routed database to +1.4 ps. After recovery
-171 endpoints end below 25 ps at SS.
+and hold at FF from -6.5 ps on the routed database to +2.1 ps. After recovery
+240 endpoints end below 25 ps at SS.
 
-Of the 4,181 cells left on LVT and SLVT, 2,639 drive clock nets (2,636 of
-them LVT cells of the clock tree). Another 764 are refused by their own or
-their drivers' paths, 402 are given back with paths that the swaps break
-together, and a further pass would keep the remaining 376 on RVT with the
-worst slack still at 4.8 ps. The recovery stops on the register file's clock
-gate enables (``u_regfile.table_row[1].word_gate.gate_cell_copy7/ENA``,
-5.1 ps), the correlation unit's kernel point registers
-(``u_correlate.kernel_point[1].index[5]_reg``, 6.4 ps, and the ``first_row``
-registers at 7.6 and 7.9 ps) and the reduction's column sums
-(``u_reduce.column_adder[1].sum[20]_reg``, 7.2 ps).
+Of the 4,172 cells left on LVT and SLVT, 2,664 drive clock nets (2,654 of
+them LVT). Another 770 are refused by their own or their drivers' paths, 318
+are given back with paths that the swaps break together, and a further pass
+would keep the remaining 420 on RVT with the worst slack still at 3.4 ps. The
+recovery stops on the data that the reduction pushes into the result buffer
+(``push_data[198]_reg``, 5.1 ps), the register file's clock gate enables
+(``u_regfile.kernel_point[0].z_gate.gate_cell_copy5/ENA``, 5.9 ps), the
+correlation unit's ``first_row`` registers (7.7 ps) and the reduction's column
+sums (``u_reduce.column_adder[2].sum[21]_reg``, 8.0 ps).

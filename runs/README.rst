@@ -524,5 +524,23 @@ is linked from the first column.
      - 0
      - -
      - 6049.3
+   * - :doc:`020-scan-enable-timed`, the same top's detailed route (82 min for the stage, 0 markers after 9 passes), final stage and ECO (24 Vt twins for hold, 35 for setup)
+     - kpc_engine
+     - 09_eco
+     - 5.1
+     - 0
+     - 1.4
+     - 0
+     - 0
+     - 6049.3
+   * - :doc:`020-scan-enable-timed`, the same top's sign-off with scan_en timed in shift mode, --record; own checks and flat timing pass
+     - kpc_engine
+     - 09_eco, sign-off
+     - 3.4
+     - 0
+     - 2.1
+     - 0
+     - 0
+     - 5587.0
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

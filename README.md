@@ -8,29 +8,26 @@ per-layer weight set and returns 32 INT32 channels, one point every 256 cycles.
 The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
 (8 input channels and 16 matrix lanes each) and 17 SRAM macros.
 
-**The tile gives SIGNOFF PASS with `scan_en` timed in shift mode; the top
-has not yet been signed off with it, and release 1.0 is not cut.** Sign-off's
-shift mode now times `scan_en` as an input with half of the 10 ns period at
-both levels, where it used to hold it at 1 and so timed none of its paths
-(runs/020-scan-enable-timed.rst). The tile, rebuilt from RTL in an empty build
-folder byte for byte as signed off, passes its whole sign-off run with it. The
-top's last whole sign-off run (runs/019-engine-present-flow-signoff.rst, 29
-groups: setup +8.8 ps at SS, hold +1.2 ps at FF, DRC and LVS clean, IR drop
-1.787%) held `scan_en` at 1 in shift mode, and that database missed the flat
-timing check by 2.4 ps of hold at SS, on `scan_in[4]` into `u_tile4`, because
-the tile's timing view carries no on-chip variation derate. The flow now
-repairs hold into the tiles against 10 ps more uncertainty (0f11286); its top
-was rebuilt from RTL on this machine (runs 020) and has not yet been through
-sign-off or the flat check. The hand-off views of the top, the Vt and leakage
-tables and the integration notes' figures still describe the fifth tree's
-database (runs 016 and 017). `make signoff` does not fit in six hours, and has
-not yet run to its end from a clean clone.
+**Both levels give SIGNOFF PASS with `scan_en` timed in shift mode, on
+databases that the present flow built from RTL in one build folder, and every
+own check passes on them; release 1.0 is not cut.** Sign-off's shift mode now
+times `scan_en` as an input with half of the 10 ns period at both levels,
+where it used to hold it at 1 and so timed none of its paths
+(runs/020-scan-enable-timed.rst). The tile, rebuilt byte for byte as signed
+off, and the top, built from RTL through its ECO in 3 h 18 min, pass their
+whole sign-off runs: the top with setup +3.4 ps at SS, hold +2.1 ps at FF,
+DRC and LVS clean, IR drop 1.786%. The flat timing check of the whole engine,
+which now also fails on any driver with a net that the SPEFs leave
+unannotated, passes in both modes at SS and FF (hold +20.3 ps at SS, where
+the top of runs 019 missed by 2.4 ps). The parts of `make signoff` took about
+4 h 45 min in sequence on this machine, but `make signoff` has not run as one
+command from a clean clone, and no `signoff run --release` has been made.
 
 ![routed top level](doc/images/kpc_engine_final.png)
 
-The routed top of the present flow's ECO database
-(runs/019-engine-present-flow-signoff.rst), drawn by `make pictures` from the
-scratch checkout that holds it (runs 018).
+The routed top of the present flow's ECO database, built from RTL in an
+empty build folder (runs/020-scan-enable-timed.rst) and drawn by
+`make pictures`.
 Tiles light blue in two rows of four, SRAM macros orange and upright in the
 spine, registers dark blue, clock cells red, hold buffers green, other cells
 grey, and the M8 and M9 supply straps as thin purple lines. The register file
@@ -39,34 +36,30 @@ fills the channels at the centre and the result buffer the block east of
 
 ## Targets and results
 
-The tile's figures come from its whole sign-off run with `scan_en` timed in
-shift mode (runs/020-scan-enable-timed.rst), which passed. The top's come from
-its latest whole run: the sign-off run of the present flow's ECO database,
-made from RTL by the flow of dd1f55c and judged from a scratch checkout
-(runs/019-engine-present-flow-signoff.rst), which passed with `scan_en` held
-at 1 in shift mode, so no mode timed `scan_en` there. Figures that rest on the
-SRAM macros use the kit's typical-only views with a 10% derate and are
-estimates.
+Both levels' figures come from their whole sign-off runs with `scan_en` timed
+in shift mode (runs/020-scan-enable-timed.rst), which passed. Figures that
+rest on the SRAM macros use the kit's typical-only views with a 10% derate
+and are estimates.
 
 | target | specification | tile | top |
 |---|---|---|---|
-| setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps clock | +11.1 ps | +8.8 ps |
-| hold at FF | 8 ps uncertainty | +5.9 ps | +1.2 ps |
-| `scan_en` in shift mode, half of 10 ns | setup and hold in every mode | setup +3,426.4 ps at SS, hold +10.3 ps at FF | not timed in that run (held at 1) |
-| clock slew at TT | 60 ps | pass | pass (worst 46.5 ps) |
-| port-register skew | 46.9 ps of the mean | pass | pass |
+| setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps clock | +11.1 ps | +3.4 ps |
+| hold at FF | 8 ps uncertainty | +5.9 ps | +2.1 ps |
+| `scan_en` in shift mode, half of 10 ns | setup and hold in every mode | setup +3,426.4 ps at SS, hold +10.3 ps at FF | setup +1,664.7 ps at SS, hold +24.4 ps at FF |
+| clock slew at TT | 60 ps | pass | pass (worst 31.0 ps) |
+| port-register skew | 46.9 ps of the mean | pass | pass (46.7 ps at SS) |
 | signal slew, capacitance, fanout | Liberty limits | pass | pass (13 of 13 items) |
 | throughput | one point in 256 cycles | 256 cycles per point, 16 lanes | |
 | lanes | 12 to 16 | 16 | |
-| cells | tile about 27,000, top about 17,000 (23,000 planned at RTL freeze) | 26,093 synthesized, 28,645 routed | 22,996 at first synthesis, 23,175 in the routed netlist, 38,072 routed |
-| whole engine | about 233,000 placed cells and 17 macros | | 267,232 cells routed (8 x 28,645 + 38,072) |
-| utilization | tile 58%, top 52% | 58.5% | 53.7% |
+| cells | tile about 27,000, top about 17,000 (23,000 planned at RTL freeze) | 26,093 synthesized, 28,645 routed | 22,996 at first synthesis, 23,175 in the routed netlist, 37,831 routed |
+| whole engine | about 233,000 placed cells and 17 macros | | 266,991 cells routed (8 x 28,645 + 37,831) |
+| utilization | tile 58%, top 52% | 58.5% | 53.6% |
 | die area | tile at most 6,930 um2, top at most 146,900 um2 | 6,868 um2 | 142,809 um2 |
-| static IR drop | 0.6% in the tile, 2.4% at the top | 0.26% | 1.787% (pessimistic: each memory draws its Liberty power plus the requirements' figure) |
-| Vt mix after route | SLVT at most 25%, RVT at least 35% | RVT 96.2%, SLVT 2.4% | RVT 88.5%, SLVT 3.2% |
+| static IR drop | 0.6% in the tile, 2.4% at the top | 0.26% | 1.786% (pessimistic: each memory draws its Liberty power plus the requirements' figure) |
+| Vt mix after route | SLVT at most 25%, RVT at least 35% | RVT 96.2%, SLVT 2.4% | RVT 89.0%, SLVT 2.7% |
 | DRC and LVS | clean | pass | pass (0 violations), LVS pass |
-| own checks | scan shift, four-state reset, flat timing, utilization, Vt mix | scan 1 of 1 chain, utilization 58.5% and Vt mix pass; reset check passes | scan 9 of 9 chains, reset check, utilization and Vt mix pass; flat timing passes in both modes at FF and in shift mode at SS, and **fails in func mode at SS: hold -2.4 ps** (`scan_in[4]` into `u_tile4`) |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control (two survivors, below) | |
+| own checks | scan shift, four-state reset, flat timing, utilization, Vt mix | scan 1 of 1 chain, utilization 58.5% and Vt mix pass; reset check passes | scan 9 of 9 chains, reset check, utilization and Vt mix pass; flat timing passes in both modes at SS and FF (hold +20.3 ps at SS, +2.1 ps at FF; 0 drivers with a net unannotated) |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control (two survivors, below) | 28 of 30, 20 of 20 in control |
 | coverage | 90% of lines and branches | 100% of lines and branches | |
 
 The top's own logic came out at 22,996 cells at synthesis against the
@@ -78,30 +71,32 @@ enable gates, and 5,149 port, placement, repair and scan buffers, against the
 1,362 synthesis buffers that placement takes out. The present flow's database
 grows the same way to 38,072: 6,666 hold buffers, 4,399 cells of the tree, gate
 copies and enable gates, and 5,194 port, placement, repair and scan buffers
-(`make cell-growth`, runs 019).
+(`make cell-growth`, runs 019). The database of runs 020 ends at 37,831 cells; its growth by origin has
+not been counted.
 
 ## Vt mix and leakage
 
 Standard cells only (taps, fill and decap left out; the 17 SRAM macros leak
 2,191.3 uW in the kit's typical view, counted apart). Before recovery is the
-routed database, after it the signed-off one: the tile's rebuild of runs 014
-(08_final) and the top's fifth tree (09_eco), by `make vt-leakage` in runs 016
-(doc/leakage.rst). Slack here is read with the `func` constraints and
-propagated clocks in one session a corner.
+routed database, after it the signed-off one: the tile's 08_final (the same
+bytes as its rebuild of runs 014) and the top's 09_eco of runs 020, by
+`make vt-leakage` in runs 020 (doc/leakage.rst). Slack here is read with the
+`func` constraints and propagated clocks in one session a corner.
 
 | level | SLVT before | SLVT after | RVT after | leakage at TT before | after | setup at SS before | after | hold at FF before | after |
 |---|---|---|---|---|---|---|---|---|---|
 | tile | 3.1% | 2.4% | 96.2% | 16.96 uW | 14.14 uW | +29.9 ps | +11.2 ps | +5.9 ps | +5.9 ps |
-| top | 3.9% | 2.9% | 88.9% | 40.78 uW | 33.28 uW | +2.9 ps | +4.8 ps | -7.6 ps | +1.4 ps |
-| whole engine | 3.2% | 2.5% | 95.2% | 176.49 uW | 146.37 uW | +2.9 ps | +4.8 ps | -7.6 ps | +1.4 ps |
+| top | 3.7% | 2.7% | 89.0% | 39.76 uW | 32.19 uW | +0.1 ps | +3.4 ps | -6.5 ps | +2.1 ps |
+| whole engine | 3.2% | 2.5% | 95.2% | 175.47 uW | 145.27 uW | +0.1 ps | +3.4 ps | -6.5 ps | +2.1 ps |
 
-The recovery keeps the 2,639 top cells that drive clock nets on their flavor,
-since the top's tree is LVT. At the top it left 3,094 LVT and 1,087 SLVT cells:
-2,639 on clock nets, 764 whose RVT twin would break a path, 402 given back with
-paths that the swaps broke together, and 376 that a further pass would still
-swap. The register file's clock gate enables (5.1 ps), the correlation unit's
-kernel point registers (6.4 ps) and the reduction's column sums (7.2 ps) stop
-it there. In the tile a further pass would swap 474 more cells.
+The recovery keeps the 2,664 top cells that drive clock nets on their flavor,
+since the top's tree is LVT. At the top it left 3,138 LVT and 1,034 SLVT cells:
+2,664 on clock nets, 770 whose RVT twin would break a path, 318 given back with
+paths that the swaps broke together, and 420 that a further pass would still
+swap. The reduction's push data into the result buffer (5.1 ps), the register
+file's clock gate enables (5.9 ps), the correlation unit's kernel point
+registers (7.7 ps) and the reduction's column sums (8.0 ps) stop it there. In
+the tile a further pass would swap 474 more cells.
 
 ## Status
 
@@ -124,7 +119,8 @@ Closed:
   SIGNOFF PASS in its whole sign-off run (runs 019, 29 groups): setup +8.8 ps
   at SS, hold +1.2 ps at FF, clock slew at most 46.5 ps, DRC 0 violations,
   LVS, IR drop 1.787%; its scan, reset, utilization and Vt mix checks pass,
-  and its flat timing check misses (below).
+  and its flat timing check missed by 2.4 ps of hold at SS, which the flow's
+  fix (0f11286) closed in runs 020.
 - The fifth tree through routing, its ECO and its whole sign-off run, SIGNOFF PASS,
   and both levels under the release bars (runs/017-engine-signoff-pass.rst):
   setup +4.8 ps at SS, hold +1.4 ps at FF, clock slew, port-register skew and
@@ -152,49 +148,32 @@ Closed:
   (`make vt-leakage`) and the integration notes (doc/integration.rst), all
   made again in runs 016 from a scratch checkout whose top database pointed at
   the fifth tree's ECO database.
+- Both levels signed off with `scan_en` timed in shift mode on databases
+  that the present flow built from RTL in an empty build folder (runs 020):
+  the tile byte for byte as signed off, the top through its ECO (setup
+  +3.4 ps at SS, hold +2.1 ps at FF, DRC 0, LVS, IR drop 1.786%). On the
+  same databases the scan, reset, utilization and Vt checks pass, the flat
+  timing check passes in both modes at SS and FF with every driver that has a
+  net annotated, its fault run on a tile SPEF with a tenth of its nets
+  removed fails as it must, and the hand-off views, the Vt and leakage tables
+  and the integration notes' clock figures were made again.
 
 Open:
-- The present flow's top misses the flat timing check in func mode at SS by
-  2.4 ps of hold, on `scan_in[4]` into the first scan flip-flop of `u_tile4`
-  (runs 019). The tile's timing view carries no on-chip variation derate
-  (written with every derate at 1 it is the same byte for byte), so the top's
-  view of that path reads +4.9 ps. From 0f11286 the flow repairs hold at each
-  tile's clock pin against 18 ps of uncertainty instead of 8 in its own mode;
-  sign-off's modes are unchanged. The top of 0f11286 was built to its repaired
-  global route in the first sitting's build folder (runs 019); its detailed
-  route, final stage, ECO and sign-off have not run.
-- `make signoff` has not run to its end from a clean clone, and does not fit
-  in six hours. Measured parts: the tile 66 min (its route 49 min on six
-  threads, runs 019), the top's synthesis to tree about 45 min, its
-  global-route stage 96 to 119 min (runs 019 and 016), its detailed route
-  3 h 49 min in the
-  single-step passes of runs 018, final stage and ECO 20 min, and the top's
-  sign-off run 2 h (125 min at 11 jobs, runs 019): about nine hours in all.
-  Since 714916a the top's route stage is two make stages (`07_global`,
-  `07_route`), so `make signoff` stopped in the detailed route starts again
-  from the repaired global route; a first sitting from a clean clone of
-  714916a built the tile byte for byte as signed off, and its own checks and
-  its sign-off run passed (runs 019). Attempts on the
-  detailed route: the fourth tree's SRAM clock pins and split gate groups
-  (5 h 13 min, runs 013), the fifth tree's slew repair (4 h 29 min, runs
-  015), placement density 0.45 (first pass 51 against 58 min, runs 016),
-  sparser M1 to M2 vias and larger router cells, neither of which cut the
-  first pass (runs 017), passes after the first that rework only the nets at
-  markers, which cut the route by 35 min and 9 CPU hours (runs 018) and are
-  now the flow's, and a one-site pad beside every cell, which left 4% fewer
-  markers (runs 019). The markers sit in the dense channels of the register
-  file and the result buffer, whose workers cost most in every pass. Attempts
-  on the global-route stage, which spends most of its time in hold repair on
-  global-route wires at 2.5 to 4.3 s for each endpoint under the margin: the
-  round in the router's incremental mode and three congestion iterations
-  (runs 017), the first round on placement estimates (60 min instead of 119,
-  but 1,895 hold buffers against 309 and less hold margin, not taken), all
-  of hold in the second round (runs 018), and scan chains stitched by clock
-  net, since half of the hold buffer chains end at scan inputs (25% fewer hold
-  buffers after the tree stage, but 65% longer scan nets and setup -261.6 ps
-  at SS on global-route wires; stopped, runs 019). The margin itself follows the
-  scatter between global-route and extracted wires (standard deviation 5.3 ps,
-  1% point -16 ps, runs 019).
+- `make signoff` has not run to its end as one command from a clean clone,
+  and release 1.0 is not cut. In runs 020 its parts ran in one build folder
+  and took about 4 h 45 min in sequence: tile 36 min, top from RTL to its
+  ECO 3 h 18 min (global-route stage 82 min, detailed route 82 min), top
+  sign-off 47 min. On the previous machine the same parts took about nine
+  hours (runs 019). Earlier attempts on the top's detailed route: the fourth
+  tree's SRAM clock pins and split gate groups (runs 013), the fifth tree's
+  slew repair (runs 015), placement density 0.45 (runs 016), sparser M1 to
+  M2 vias and larger router cells (runs 017), passes that rework only the
+  nets at markers (runs 018, now the flow's), a one-site pad beside every
+  cell (runs 019). Attempts on the global-route stage's hold repair, which
+  runs on one thread at 2.5 to 4.3 s for each endpoint under the margin:
+  the router's incremental mode and three congestion iterations (runs 017),
+  the first round on placement estimates and all of hold in the second round
+  (runs 018), scan chains stitched by clock net (runs 019).
 
 Weaknesses that stand:
 - The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
