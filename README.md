@@ -207,8 +207,8 @@ OpenROAD flow's ASAP7 platform at `$FLOW_HOME/platforms/asap7`, used in place.
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). On a clean clone of
-commit a234e86 with an empty HOME, beside the top's global-route stage and a
-tile sign-off run, it passed in 18 minutes (1,059 s).
+commit 59f8144 with an empty HOME, beside the flat timing check, it passed in
+13 minutes (780 s).
 
 | command | what it does |
 |---|---|
