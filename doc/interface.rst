@@ -171,9 +171,10 @@ until the next acknowledge or ``cfg_rst_n``. For a write it returns the
 register as it stood before the write. It is 0 after ``cfg_rst_n``. If
 ``cfg_req`` is still 1 in the cycle after the acknowledge, a new access
 begins with the values present then. The latency is not fixed. Counted from
-the cycle in which the access begins, it is at most 7 cycles of ``cfg_clk``
-plus 10 cycles of ``clk`` while neither domain is in reset. This bound
-includes the one-cycle uncertainty of both synchronizers.
+the cycle in which the access begins, or from the end of the 31-cycle pause
+after ``rst_n`` if that is later, it is at most 7 cycles of ``cfg_clk`` plus
+10 cycles of ``clk`` while neither domain is in reset. This bound includes the
+one-cycle uncertainty of both synchronizers.
 
 Each access is performed in the ``clk`` domain in a single ``clk`` cycle. A
 read returns the register as it stood in that cycle, and a write takes effect
