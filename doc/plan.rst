@@ -989,12 +989,12 @@ bits take 1,232 of its 1,409 flip-flops.
 Growth after synthesis
 ----------------------
 
-The signed-off top (the fifth tree's ECO database, run 016) holds 37,759
-standard cells, not counting taps and fill. Every command of the flow that adds
-cells names them, so the cells of each database are classed by instance name
-and, for the cells of synthesis, by master. The table below is the output of
-``make cell-growth`` on the synthesized netlist and on the fifth tree's
-placement, tree, global-route, routed, final and ECO databases.
+The signed-off top (the ECO database of runs 020) holds 37,831 standard
+cells, not counting taps and fill. Every command of the flow that adds cells
+names them, so the cells of each database are classed by instance name and,
+for the cells of synthesis, by master. The table below is the output of
+``make cell-growth`` on the synthesized netlist and on the placement, tree,
+global-route, routed, final and ECO databases of runs 020.
 
 .. list-table::
    :header-rows: 1
@@ -1048,11 +1048,11 @@ placement, tree, global-route, routed, final and ECO databases.
      - ``ICG*`` masters, ``*_copyN``
      - 0
      - 0
-     - 687
-     - 687
-     - 687
-     - 687
-     - 687
+     - 690
+     - 690
+     - 690
+     - 690
+     - 690
    * - tie cells
      - ``TIEHI*``, ``TIELO*`` masters
      - 2
@@ -1074,66 +1074,66 @@ placement, tree, global-route, routed, final and ECO databases.
    * - placement buffers
      - ``place*``
      - 0
-     - 3,710
-     - 3,660
-     - 3,660
-     - 3,660
-     - 3,660
-     - 3,660
+     - 3,746
+     - 3,695
+     - 3,695
+     - 3,695
+     - 3,695
+     - 3,695
    * - slew and wire repair
      - ``load_slew*``, ``wire*``, ``max_length*``
      - 0
-     - 331
-     - 409
-     - 773
-     - 773
-     - 773
-     - 773
+     - 333
+     - 417
+     - 772
+     - 772
+     - 772
+     - 772
    * - setup repair
      - ``rebuffer*``, ``split*``, ``clone*``
      - 0
-     - 26
-     - 60
-     - 87
-     - 87
-     - 87
-     - 87
+     - 38
+     - 55
+     - 63
+     - 63
+     - 63
+     - 63
    * - hold buffers
      - ``hold*``
      - 0
      - 0
-     - 4,947
-     - 6,379
-     - 6,379
-     - 6,379
-     - 6,379
+     - 5,187
+     - 6,370
+     - 6,370
+     - 6,370
+     - 6,370
    * - clock tree builder
      - ``clkbuf_*``, ``clkload*``, ``delaybuf_*``
      - 0
      - 0
-     - 2,872
-     - 2,872
-     - 2,872
-     - 2,872
-     - 2,872
+     - 2,886
+     - 2,886
+     - 2,886
+     - 2,886
+     - 2,886
    * - tree stage branches and pads
      - ``tile_clock_*``, ``register_clock_pad_*``, ``gate_clock_pad_*``, ``port_clock_pad_*``, ``sram_clock_*``, ``trunk_leaf_*``, ``far_leaf_*``
      - 0
      - 0
-     - 215
-     - 215
-     - 215
-     - 215
-     - 215
+     - 267
+     - 267
+     - 267
+     - 267
+     - 267
    * - clock gate enable copies
      - ``*_enableN``
      - 0
      - 0
-     - 644
-     - 644
-     - 644
-     - 644
-     - 644
+     - 646
+     - 646
+     - 646
+     - 646
+     - 646
    * - scan chain ends
      - ``scan_out_buffer*``
      - 0
@@ -1155,12 +1155,12 @@ placement, tree, global-route, routed, final and ECO databases.
    * - standard cells
      -
      - 23,175
-     - 26,509
-     - 35,936
-     - 37,759
-     - 37,759
-     - 37,759
-     - 37,759
+     - 26,559
+     - 36,285
+     - 37,831
+     - 37,831
+     - 37,831
+     - 37,831
    * - taps and end caps
      - ``TAP_*``, ``PHY_EDGE_ROW_*`` (``TAPCELL*``)
      - 0
@@ -1177,8 +1177,8 @@ placement, tree, global-route, routed, final and ECO databases.
      - 0
      - 0
      - 0
-     - 1,919,986
-     - 1,919,986
+     - 1,919,780
+     - 1,919,780
 
 .. list-table::
    :header-rows: 1
@@ -1244,15 +1244,15 @@ placement, tree, global-route, routed, final and ECO databases.
 
 The 16,129 logic cells, 5,597 flip-flops, 85 clock gates and two tie cells of
 synthesis reach the signed-off layout unchanged in number. Placement takes out
-the 1,362 synthesis buffers and adds 4,696 cells of its own, for 26,509. The
-tree stage adds 9,427 cells: 4,947 hold buffers, 3,087 cells of the tree and
-its branches and pads, 687 gate copies with 644 enable copies, and 112 repair
-buffers, less 50 placement buffers that it removes. The route stage's slew and
-hold rounds add 1,823 more (1,432 hold buffers, 364 slew buffers and 27 setup
+the 1,362 synthesis buffers and adds 4,746 cells of its own, for 26,559. The
+tree stage adds 9,726 cells: 5,187 hold buffers, 3,153 cells of the tree and
+its branches and pads, 690 gate copies with 646 enable copies, and 101 repair
+buffers, less 51 placement buffers that it removes. The route stage's slew and
+hold rounds add 1,546 more (1,183 hold buffers, 355 slew buffers and 8 setup
 buffers), and detailed routing, the final stage and the ECO add none, since the
-ECO repairs by Vt twins in place. Of the 14,584 cells gained from synthesis to
-the signed-off layout, 6,379 are hold buffers, 4,418 belong to the clock tree
-with its branches, pads, gate copies and enable copies, and 5,149 are port,
+ECO repairs by Vt twins in place. Of the 14,656 cells gained from synthesis to
+the signed-off layout, 6,370 are hold buffers, 4,489 belong to the clock tree
+with its branches, pads, gate copies and enable copies, and 5,159 are port,
 placement, repair and scan buffers, against the 1,362 synthesis buffers that
 placement took out.
 

@@ -1,7 +1,7 @@
 # cell counts of the top, by unit at synthesis and by origin through the layout stages
 ACCOUNTING_DIR := build/accounting
 ACCOUNTING_NETLIST ?= build/kpc_engine/01_synth.v
-ACCOUNTING_STAGES ?= 05_place 07_route 08_final
+ACCOUNTING_STAGES ?= 05_place 06_cts 07_global 07_route 08_final 09_eco
 ACCOUNTING_DATABASES ?= $(foreach stage,$(ACCOUNTING_STAGES),build/kpc_engine/$(stage).odb)
 
 .PHONY: cell-accounting cell-units cell-growth

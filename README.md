@@ -63,16 +63,12 @@ and are estimates.
 | coverage | 90% of lines and branches | 100% of lines and branches | |
 
 The top's own logic came out at 22,996 cells at synthesis against the
-requirements' estimate of 17,000, with `LANES` at its maximum. The
-specification (doc/plan.rst, Cell accounting) shows by unit where the cells sit
-and how the count grows to 37,759 in the fifth tree's database: 6,379 hold
-buffers, 4,418 cells of the clock tree with its branches, gate copies and their
-enable gates, and 5,149 port, placement, repair and scan buffers, against the
-1,362 synthesis buffers that placement takes out. The present flow's database
-grows the same way to 38,072: 6,666 hold buffers, 4,399 cells of the tree, gate
-copies and enable gates, and 5,194 port, placement, repair and scan buffers
-(`make cell-growth`, runs 019). The database of runs 020 ends at 37,831 cells; its growth by origin has
-not been counted.
+requirements' estimate of 17,000, with `LANES` at its maximum. The design
+document's Cell accounting section shows by unit where the cells sit and how
+the count grows to 37,831 in the ECO database of runs 020: 6,370 hold buffers,
+4,489 cells of the clock tree with its branches, gate copies and their enable
+gates, and 5,159 port, placement, repair and scan buffers, against the 1,362
+synthesis buffers that placement takes out (`make cell-growth`).
 
 ## Vt mix and leakage
 
@@ -80,7 +76,7 @@ Standard cells only (taps, fill and decap left out; the 17 SRAM macros leak
 2,191.3 uW in the kit's typical view, counted apart). Before recovery is the
 routed database, after it the signed-off one: the tile's 08_final (the same
 bytes as its rebuild of runs 014) and the top's 09_eco of runs 020, by
-`make vt-leakage` in runs 020 (doc/leakage.rst). Slack here is read with the
+`make vt-leakage` in runs 020, whose full tables stand in the document Vt mix and leakage. Slack here is read with the
 `func` constraints and propagated clocks in one session a corner.
 
 | level | SLVT before | SLVT after | RVT after | leakage at TT before | after | setup at SS before | after | hold at FF before | after |
@@ -145,7 +141,7 @@ Closed:
   both modes at SS and FF (setup +4.9 ps, hold +1.4 ps) (runs 016).
 - Hand-off views (`make views`) of both levels from their signed-off
   databases, each read back in a fresh session, the Vt and leakage tables
-  (`make vt-leakage`) and the integration notes (doc/integration.rst), all
+  (`make vt-leakage`) and the integration notes, all
   made again in runs 016 from a scratch checkout whose top database pointed at
   the fifth tree's ECO database.
 - Both levels signed off with `scan_en` timed in shift mode on databases
