@@ -6,6 +6,12 @@ synth = "build/kpc_tile/01_synth.v"
 odb = "build/kpc_tile/08_final.odb"
 gds = "build/kpc_tile/08_final.gds"
 
+# the tile's own ports driven directly, with words and bank fills that the engine's schedule never makes
+[[extra_bench]]
+top = "kpc_tile_tb"
+files = ["tb/kpc_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +resets=6", "+seed=3 +cycles=30000"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kpc_tile.sdc"]

@@ -180,17 +180,17 @@ Weaknesses that stand:
   the specified minimum would expose.
 - The eight tile and column instantiations are written out longhand in
   rtl/top/kpc_engine.sv.
-- Two control mutants of the tile survive its bench in sign-off's present
-  draw (runs 020), and by reasoning from the RTL no legal input reaches
-  either; neither is proven, and no test kills them. `matrix.valid` stuck at
-  1 (rtl/tile/kpc_tile_matrix.sv, line 31) lets the partial sums update in
-  every cycle, but `mat_valid` is 0 within a pass only for the pad kernel
-  point's 16 rows, whose requantized values are 0 because the pad's weight is
-  forced to 0, and idle cycles are overwritten by the next pass's first rows.
-  `aggregate.accumulate_last` stuck at 1 (rtl/tile/kpc_tile_aggregate.sv,
-  line 61) writes running totals into the requantize bank of the pair being
-  aggregated in every cycle, but the matrix stage reads the other bank then,
-  and the last write is the same as without the mutant.
+- Two control mutants of the tile survive the engine's testbench, which is
+  the tile's own bench in sign-off, and at a release only that bench counts,
+  so there the tile's control mutants stand at 18 of 20 (runs 020).
+  `matrix.valid` stuck at 1 lets the partial sums update in every cycle, but
+  the engine makes `mat_valid` 0 within a pass only for the pad kernel
+  point's 16 rows, whose requantized values are 0.
+  `aggregate.accumulate_last` stuck at 1 writes running totals into the
+  requantize bank in every cycle, but the engine's matrix stage reads the
+  other bank then. The tile-level testbench (`kpc_tile_tb`, an extra bench of
+  the tile's sign-off), which drives the tile's ports with words that the
+  engine's schedule never makes, catches both (runs 021).
 
 ## Tools
 
@@ -235,7 +235,7 @@ build/ may be a link to a cache folder.
 |---|---|
 | rtl/ | SystemVerilog: common wrappers, register port, tile, top |
 | macros/ | behavioural models of the two SRAM macros |
-| tb/, tests/ | the testbench, the model's vectors (tests/cases), the own checks' benches |
+| tb/, tests/ | the engine's testbench and the tile's, the model's vectors (tests/cases), the own checks' benches |
 | model/ | the bit-exact NumPy model and the vector generator |
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys and OpenROAD scripts, one a stage, driven by flow/flow.mk |
