@@ -23,14 +23,15 @@ include scripts/views.mk
 include scripts/vt_leakage.mk
 
 # continuous integration
-# Function checks on the RTL, the tile through placement, both levels' constraints by the early sign-off run, and
-# the floorplan and scan targets on the placed databases.
+# Function checks on the RTL at both levels, the tile through placement, both levels' constraints by the early
+# sign-off run, and the floorplan and scan targets on the placed databases.
 .PHONY: ci ci-function ci-tile ci-engine ci-floorplan
 ci: ci-function ci-tile ci-engine ci-floorplan
 
 ci-function:
 	python3 model/test_model.py
 	signoff run signoff/kpc_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 4
+	signoff run signoff/kpc_tile.toml --only design,bench,coverage,mutants --out build/ci/tile_function -j 4
 
 ci-tile:
 	$(MAKE) kpc_tile-place

@@ -208,7 +208,7 @@ commit 59f8144 with an empty HOME, beside the flat timing check, it passed in
 
 | command | what it does |
 |---|---|
-| `make ci` | model self-check; `signoff run --only lock,design,bench,coverage,mutants`; the tile through placement; `signoff run --early` on the placed tile and the synthesized top; the floorplan and scan check |
+| `make ci` | model self-check; `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only design,bench,coverage,mutants` on the tile; the tile through placement; `signoff run --early` on the placed tile and the synthesized top; the floorplan and scan check |
 | `make signoff` | both levels from RTL to GDS, the top through its routed ECO; both sign-off runs, every own check and the views; fails unless every part passes (status and times in build/status/) |
 | `make LEVEL-STAGE` | a level (`kpc_tile`, `kpc_engine`) up to a stage (`synth`, `floorplan`, `pins`, `pdn`, `place`, `cts`, `route`, `final`, and `eco` for the top), one database a stage in build/LEVEL/ |
 | `make kpc_engine-global` | the top's global-route stage alone, to its repaired global route (build/kpc_engine/07_global.odb); the top's route stage runs in two halves, so `make` stopped in the detailed route starts again from this database, and a change to the detailed route's settings (flow/kpc_engine/detail_route.tcl) reruns only the detailed route and the stages after it |
