@@ -457,14 +457,13 @@ The threshold mix and the leakage of both levels are given in :doc:`leakage`.
 Known misses
 ============
 
-Both levels give SIGNOFF PASS on the databases handed over, which the
-present flow built from RTL in one build folder (runs 020): the tile, the
-same bytes as its run of runs 014, and the top through its ECO, with setup
-+3.4 ps at SS and hold +2.1 ps at FF, ``scan_en`` timed in the shift mode at
-both levels. Every own check passes on them, the flat timing check in both
-modes at SS and FF. The engine is not released, because ``make signoff`` has
-not been run as one command from a clean clone of a release commit, and no
-``signoff run --release`` has been made on these databases.
+The databases handed over are those of release 1.0 (commit 1d09562, runs
+021). ``make signoff`` on a clean clone of that commit rebuilt both levels
+from RTL, the top through its ECO, into the same bytes as runs 020, and passed
+every part: both sign-off runs, every own check, the flat timing check in both
+modes at SS and FF, and the views. ``signoff run --release`` gave SIGNOFF
+PASS at both levels, the top with setup +3.4 ps at SS and hold +2.1 ps at FF,
+``scan_en`` timed in the shift mode at both levels.
 
 The following weaknesses also stand.
 
@@ -476,6 +475,9 @@ The following weaknesses also stand.
   flag that only a reset shorter than the specified minimum would expose.
 * The eight tile and column instantiations are written out longhand in
   ``rtl/top/kpc_engine.sv``.
-* Two control mutants of the tile survive its bench (``matrix.valid`` and
-  ``aggregate.accumulate_last`` stuck at 1). By reasoning from the RTL no
-  legal input reaches either, but that is not proven.
+* Two control mutants of the tile (``matrix.valid`` and
+  ``aggregate.accumulate_last`` stuck at 1) survive the engine's testbench,
+  whose schedule never reaches them. A release counts that bench alone, so the
+  tile's control mutants stand at 18 of 20 in release 1.0. The tile-level
+  testbench added after it, which drives the tile's ports with words that the
+  engine never makes, catches both (runs 021).

@@ -542,5 +542,23 @@ is linked from the first column.
      - 0
      - 0
      - 5587.0
+   * - :doc:`021-release-candidate`, make signoff from a clean clone of 1d09562 (3 h 24 min, exit 0), the tile's sign-off and signoff run --release (same bytes as runs 020)
+     - kpc_tile
+     - 08_final, release sign-off
+     - 11.1
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 3775.4
+   * - :doc:`021-release-candidate`, the same make signoff's top from RTL through its ECO (2 h 15 min), sign-off, own checks, flat timing and views, and signoff run --release
+     - kpc_engine
+     - 09_eco, release sign-off
+     - 3.4
+     - 0
+     - 2.1
+     - 0
+     - 0
+     - 5587.0
 
 The sign-off figures that the record check compares are in ``signoff.csv``.

@@ -8,25 +8,23 @@ per-layer weight set and returns 32 INT32 channels, one point every 256 cycles.
 The top level `kpc_engine` holds eight copies of one hardened tile `kpc_tile`
 (8 input channels and 16 matrix lanes each) and 17 SRAM macros.
 
-**Both levels give SIGNOFF PASS with `scan_en` timed in shift mode, on
-databases that the present flow built from RTL in one build folder, and every
-own check passes on them; release 1.0 is not cut.** Sign-off's shift mode now
-times `scan_en` as an input with half of the 10 ns period at both levels,
-where it used to hold it at 1 and so timed none of its paths
-(runs/020-scan-enable-timed.rst). The tile, rebuilt byte for byte as signed
-off, and the top, built from RTL through its ECO in 3 h 18 min, pass their
-whole sign-off runs: the top with setup +3.4 ps at SS, hold +2.1 ps at FF,
-DRC and LVS clean, IR drop 1.786%. The flat timing check of the whole engine,
-which now also fails on any driver with a net that the SPEFs leave
-unannotated, passes in both modes at SS and FF (hold +20.3 ps at SS, where
-the top of runs 019 missed by 2.4 ps). The parts of `make signoff` took about
-4 h 45 min in sequence on this machine, but `make signoff` has not run as one
-command from a clean clone, and no `signoff run --release` has been made.
+**Release 1.0 is commit 1d09562 (tag `v1.0`), signed off.** `make signoff`
+ran as one command on a clean clone of that commit with an empty build
+folder and exited 0 after 3 h 24 min: both levels from RTL to GDS, the top
+through its ECO, both sign-off runs with SIGNOFF PASS, the scan shift,
+four-state reset, utilization and Vt mix checks at both levels, the flat
+timing check of the whole engine in both modes at SS and FF, and the views.
+`signoff run --release` on each level of that build, each with its own
+`--out`, gave SIGNOFF PASS (runs 021). The top passes with setup +3.4 ps at
+SS, hold +2.1 ps at FF, DRC and LVS clean and IR drop 1.786%, the tile with
+setup +11.1 ps and hold +5.9 ps, and every database is the same bytes as in
+runs 020. Later commits add the tile's own testbench, run it in CI and change no flow
+input.
 
 ![routed top level](doc/images/kpc_engine_final.png)
 
 The routed top of the present flow's ECO database, built from RTL in an
-empty build folder (runs/020-scan-enable-timed.rst) and drawn by
+empty build folder (runs 020, and the same bytes in runs 021) and drawn by
 `make pictures`.
 Tiles light blue in two rows of four, SRAM macros orange and upright in the
 spine, registers dark blue, clock cells red, hold buffers green, other cells
@@ -37,7 +35,8 @@ fills the channels at the centre and the result buffer the block east of
 ## Targets and results
 
 Both levels' figures come from their whole sign-off runs with `scan_en` timed
-in shift mode (runs/020-scan-enable-timed.rst), which passed. Figures that
+in shift mode (runs 020), which passed, and which the release build of
+runs 021 repeated with the same figures. Figures that
 rest on the SRAM macros use the kit's typical-only views with a 10% derate
 and are estimates.
 
@@ -59,7 +58,7 @@ and are estimates.
 | Vt mix after route | SLVT at most 25%, RVT at least 35% | RVT 96.2%, SLVT 2.4% | RVT 89.0%, SLVT 2.7% |
 | DRC and LVS | clean | pass | pass (0 violations), LVS pass |
 | own checks | scan shift, four-state reset, flat timing, utilization, Vt mix | scan 1 of 1 chain, utilization 58.5% and Vt mix pass; reset check passes | scan 9 of 9 chains, reset check, utilization and Vt mix pass; flat timing passes in both modes at SS and FF (hold +20.3 ps at SS, +2.1 ps at FF; 0 drivers with a net unannotated) |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control (two survivors, below) | 28 of 30, 20 of 20 in control |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control with the tile's own testbench; 18 of 20 with the engine's alone, which a release counts (below) | 28 of 30, 20 of 20 in control |
 | coverage | 90% of lines and branches | 100% of lines and branches | |
 
 The top's own logic came out at 22,996 cells at synthesis against the
@@ -105,12 +104,12 @@ Closed:
   and the self-checking testbench with its sustained workload.
 - The tile from RTL to GDS through the project's own flow, signed off on the
   present limits and rebuilt from RTL with the present scripts for a second
-  whole run that passed (runs/014-engine-eco-routed.rst).
+  whole run that passed (runs 014).
 - The tile from a clean clone of 714916a through `make signoff`'s tile
   part: the same database byte for byte as the signed-off one
   (`08_final.odb` and all four views), in 66 min; its own checks pass and its
   sign-off run gives SIGNOFF PASS with figures that agree with
-  runs/signoff.csv (runs/019-engine-present-flow-signoff.rst).
+  runs/signoff.csv (runs 019).
 - The present flow's own top database, from RTL with the flow's scripts alone,
   SIGNOFF PASS in its whole sign-off run (runs 019, 29 groups): setup +8.8 ps
   at SS, hold +1.2 ps at FF, clock slew at most 46.5 ps, DRC 0 violations,
@@ -118,7 +117,7 @@ Closed:
   and its flat timing check missed by 2.4 ps of hold at SS, which the flow's
   fix (0f11286) closed in runs 020.
 - The fifth tree through routing, its ECO and its whole sign-off run, SIGNOFF PASS,
-  and both levels under the release bars (runs/017-engine-signoff-pass.rst):
+  and both levels under the release bars (runs 017):
   setup +4.8 ps at SS, hold +1.4 ps at FF, clock slew, port-register skew and
   every electrical limit, DRC (0 violations), LVS, IR drop 1.787%
   (pessimistic: each memory draws its Liberty power plus the requirements'
@@ -153,23 +152,21 @@ Closed:
   net annotated, its fault run on a tile SPEF with a tenth of its nets
   removed fails as it must, and the hand-off views, the Vt and leakage tables
   and the integration notes' clock figures were made again.
-
-Open:
-- `make signoff` has not run to its end as one command from a clean clone,
-  and release 1.0 is not cut. In runs 020 its parts ran in one build folder
-  and took about 4 h 45 min in sequence: tile 36 min, top from RTL to its
-  ECO 3 h 18 min (global-route stage 82 min, detailed route 82 min), top
-  sign-off 47 min. On the previous machine the same parts took about nine
-  hours (runs 019). Earlier attempts on the top's detailed route: the fourth
+- `make signoff` as one command from a clean clone of 1d09562, exit 0 in
+  3 h 24 min, and `signoff run --release` at both levels, SIGNOFF PASS
+  (runs 021). The top's build took 2 h 15 min (global-route stage 45 min,
+  detailed route 63 min). Earlier attempts on its run time: the fourth
   tree's SRAM clock pins and split gate groups (runs 013), the fifth tree's
   slew repair (runs 015), placement density 0.45 (runs 016), sparser M1 to
   M2 vias and larger router cells (runs 017), passes that rework only the
   nets at markers (runs 018, now the flow's), a one-site pad beside every
-  cell (runs 019). Attempts on the global-route stage's hold repair, which
-  runs on one thread at 2.5 to 4.3 s for each endpoint under the margin:
-  the router's incremental mode and three congestion iterations (runs 017),
-  the first round on placement estimates and all of hold in the second round
-  (runs 018), scan chains stitched by clock net (runs 019).
+  cell (runs 019), and the present machine (runs 020).
+
+Open:
+- The release runs read the lock check as not applicable, because the clean
+  clone stood outside the folder that holds the lock. On a checkout of
+  1d09562 beside it, `signoff lock` and the lock check of both levels passed
+  (runs 021).
 
 Weaknesses that stand:
 - The path for fewer than 16 lanes is not written. `LANES` sizes the lanes,
@@ -203,8 +200,8 @@ OpenROAD flow's ASAP7 platform at `$FLOW_HOME/platforms/asap7`, used in place.
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). On a clean clone of
-commit 59f8144 with an empty HOME, beside the flat timing check, it passed in
-13 minutes (780 s).
+commit acc86ed with an empty HOME, beside the top's build of runs 021, it
+passed in 16 minutes (956 s).
 
 | command | what it does |
 |---|---|
