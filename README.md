@@ -18,8 +18,8 @@ timing check of the whole engine in both modes at SS and FF, and the views.
 `--out`, gave SIGNOFF PASS (runs 021). The top passes with setup +3.4 ps at
 SS, hold +2.1 ps at FF, DRC and LVS clean and IR drop 1.786%, the tile with
 setup +11.1 ps and hold +5.9 ps, and every database is the same bytes as in
-runs 020. Later commits add the tile's own testbench, run it in CI and change no flow
-input.
+runs 020. Later commits add the tile's own testbench, run it in CI and
+change no flow input.
 
 ![routed top level](doc/images/kpc_engine_final.png)
 
