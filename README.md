@@ -200,8 +200,7 @@ OpenROAD flow's ASAP7 platform at `$FLOW_HOME/platforms/asap7`, used in place.
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). On a clean clone of
-commit acc86ed with an empty HOME, beside the top's build of runs 021, it
-passed in 16 minutes (956 s).
+commit db0030c with an empty HOME it passed in 16 minutes (949 s).
 
 | command | what it does |
 |---|---|
